@@ -1,0 +1,25 @@
+// Static clock select for test mode
+module bev_clock_mux (
+  input  logic clk_func,
+  input  logic clk_test,
+  input  logic test_mode,
+  output logic clk_out
+);
+
+  logic test_mode_n;
+
+  // The select only changes with the clocks stopped, so a plain AND-OR cell is enough
+  INVx2_ASAP7_75t_L u_select_inv (
+    .A (test_mode),
+    .Y (test_mode_n)
+  );
+
+  AO22x2_ASAP7_75t_L u_mux (
+    .A1 (clk_func),
+    .A2 (test_mode_n),
+    .B1 (clk_test),
+    .B2 (test_mode),
+    .Y  (clk_out)
+  );
+
+endmodule
