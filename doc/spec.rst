@@ -1,0 +1,688 @@
+=================================
+BEV pooling engine specification
+=================================
+
+The engine turns image columns from six surround cameras into bird's-eye-view
+(BEV) cell records. It is built in ASAP7 and runs at 1.35 GHz (740.7 ps) at the
+slow corner (SS, 0.63 V, 100 C). Each camera has its own partition
+(``bev_partition``, placed six times as ``u_part0`` to ``u_part5``, with
+``u_partN`` serving camera N). The top level (``bev_pool``) distributes column
+records to the partitions, merges their cell records onto one output stream and
+holds the APB register file, the memory BIST controller and the JTAG test
+access port.
+
+A partition stores a column in its column buffer, multiplies each row's depth
+probabilities with that row's features in a MAC array of LANES lanes, and
+writes the resulting polar ray into its ray buffer. A resampler then steps the
+ray across a 128 x 128 grid in the direction that the angle table gives for the
+column, and sends one cell record for each run of bins that lands in one cell.
+The ports, registers and the rules at every interface are given in *BEV
+pooling engine interface*.
+
+
+Data formats
+============
+
+Column records
+--------------
+
+A column record is 160 beats of 256 bits on AXI4-Stream. TDEST (3 bits) names
+the camera and TUSER (7 bits) the image column. Both are sampled on beat 0, and
+TLAST marks beat 159. A record arrives whole and is never interleaved with
+another.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Beats
+     - Content
+   * - 0 to 63
+     - Depth beat b holds the UINT8 probability of bin b for rows 0 to 31, row r
+       in byte r (bits 8r+7 to 8r).
+   * - 64 to 159
+     - Feature beat 64 + 3r + g holds the INT8 channels 32g to 32g+31 of row r,
+       channel 32g+i in byte i.
+
+For every bin b and channel c the partition computes
+
+   ray[b][c] = sum over r = 0..31 of depth[b][r] x feature[r][c]
+
+in a 24-bit signed accumulator. It cannot overflow, since
+32 x 255 x 128 = 1,044,480 < 2\ :sup:`23`. A finished bin is rounded to 16 bits
+as (acc + 128) >>> 8, an arithmetic shift that rounds halves upwards. The
+result lies between -4,080 and 4,048, so the low 16 bits always hold it.
+
+Angle table entries
+-------------------
+
+The angle table has one 64-bit entry for each of the 128 image columns. All
+four fields are signed Q8.8 numbers in grid cells.
+
+========= ======= ==========================================
+Bits      Field   Meaning
+========= ======= ==========================================
+15:0      x0      x position of bin 0
+31:16     y0      y position of bin 0
+47:32     dx      x step from one bin to the next
+63:48     dy      y step from one bin to the next
+========= ======= ==========================================
+
+Bin b lies at (x0 + b dx, y0 + b dy). The products and sums are exact (23 bits
+signed). The bin is on the grid when both coordinates lie in [0, 128), and it
+then falls in cell (floor x, floor y) with index 128 floor(y) + floor(x).
+
+Cell records
+------------
+
+The resampler walks the bins in order. Bins off the grid are dropped.
+Consecutive on-grid bins with the same index are summed channel by channel with
+16-bit signed saturation. A run ends at a new index, at an off-grid bin or after
+bin 63, and each run gives one cell record of 6 beats:
+
+* beat k carries channels 16k to 16k+15, channel 16k+i in bits 16i+15 to 16i,
+* TUSER (14 bits) holds the cell index on every beat and TID (3 bits) the
+  camera,
+* TLAST marks beat 5.
+
+A partition sends its records in bin order and its columns in the order in
+which they arrived. The order between partitions is free.
+
+Example
+-------
+
+Camera 2 sends image column 17 with TDEST = 2 and TUSER = 17. Its depth is
+zero except in bin 10, where every row has probability 255, and every feature is
+1. Bin 10 accumulates 32 x 255 = 8,160 in every channel and rounds to
+(8,160 + 128) >>> 8 = 32. All other bins are 0.
+
+Entry 17 of partition 2's angle table holds x0 = 64.0, y0 = 10.5, dx = 0.5 and
+dy = 0 (0x4000, 0x0A80, 0x0080 and 0x0000). Software writes the low word
+0x0A80_4000 to byte address 0x1088 and then the high word 0x0000_0080 to
+0x108C (partition 2's window starts at 0x1000, and entry e takes words 2e and
+2e+1).
+
+Bin b lies at x = 64 + b/2, y = 10.5, so bins 2k and 2k+1 share cell
+(64 + k, 10). The column gives 32 records with TID = 2 and TUSER = 1,344 + k for
+k = 0 to 31. The record for k = 5 (bins 10 and 11, cell index 1,349) carries 32
+in all 96 channels, so every 16-bit field of its six beats is 0x0020. The
+other 31 records carry zeros. With x0 = 100.0 and dx = 1.0 instead, bins 0 to
+27 give 28 records of one bin each, and bins 28 to 63 fall off the grid.
+
+
+Partition
+=========
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Unit
+     - Function
+   * - ``bev_col_in``
+     - Takes column beats from the pins, checks the record length and writes
+       the free bank of the column buffer.
+   * - ``bev_col_buffer``
+     - Six 64x256 macros in two banks of three (depth, features A, features B).
+   * - ``bev_mac_array``
+     - Sequences the loop, broadcasts the depth byte and accumulates in LANES
+       lanes.
+   * - ``bev_ray_writer``
+     - Rounds finished bins and writes them to the ray buffer.
+   * - ``bev_ray_buffer``
+     - Six 64x256 macros, one bin per address, with the slot flags and the
+       column tag queue.
+   * - ``bev_resampler``
+     - Reads one bin (1,536 bits) a cycle, steps the cell position, merges runs
+       in 96 saturating adders and serializes records.
+   * - ``bev_angle_table``
+     - One 128x64 macro, written through the configuration port and read once
+       a column.
+   * - ``bev_part_regs``
+     - Configuration port, control, status and counters.
+   * - ``bev_part_mbist``
+     - March C- engine for the 13 macros, started by the top.
+
+Loop order and column time
+--------------------------
+
+LANES is the sizing parameter. The plan allowed 16, 32 or 48, and trial
+synthesis set it to 48 (see the run record of the first synthesis), so a bin
+takes two slices. The datapath is written for all three values. The channels of a bin are covered in
+SLICES = 96 / LANES slices, and slice s covers channels c0 = s x LANES to
+c0 + LANES - 1. The loop order is bin (0 to 63), slice, row (0 to 31). In each
+cycle lane i adds depth[b][r] x feature[r][c0 + i] to its accumulator, and
+after row 31 the slice's LANES sums go to the rounding stage. Each lane's
+accumulate is a single-cycle loop.
+
+A column therefore takes 64 x SLICES x 32 = 196,608 / LANES cycles: 12,288 at 16
+lanes, 6,144 at 32 and 4,096 at 48. At 1.35 GHz, 4,096 cycles is 3.03 us. In
+steady state a partition finishes a column every 196,608 / LANES cycles with no
+bubble between columns, provided the next bank is full and the ray slots are
+free. The workload run measures this as the slowest partition's cycles per
+column times LANES, which must not exceed 196,608.
+
+The shared streams have room to spare. Six cameras bring 6 x 160 = 960 column
+beats per 4,096 cycles (23% of the input stream). At most 64 records of 6 beats
+leave per column, so the output carries at most 6 x 384 = 2,304 beats per 4,096
+cycles (56%).
+
+Column buffer
+-------------
+
+The column buffer has two banks (b = 0, 1) of three 64x256 macros
+(``u_bank{b}_depth``, ``u_bank{b}_feat_a`` and ``u_bank{b}_feat_b``, macro index
+0, 1 and 2). Feature word f = 3r + g is beat 64 + f, and holds row r and
+channel group g.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 20 55
+
+   * - Macro
+     - Address
+     - Content
+   * - depth
+     - b = 0 to 63
+     - depth beat b (bin b)
+   * - features A
+     - r = 0 to 31
+     - row r, channels 0 to 31 (g = 0)
+   * - features A
+     - 32 + r
+     - row r, channels 64 to 95 (g = 2)
+   * - features B
+     - r = 0 to 31
+     - row r, channels 32 to 63 (g = 1), with addresses 32 to 63 unused
+
+With this split a slice of one row reads at most one word from each feature
+macro in a cycle. At 32 lanes slice s is group s. At 16 lanes a slice is half a
+word. At 48 lanes slice 0 reads A at r and B at r, and slice 1 reads B at r and A
+at 32 + r. The depth word of a bin is read once and held, and one byte of it
+(row r) is broadcast to every lane each cycle.
+
+``bev_col_in`` writes a column into bank ``wr_ptr``, which advances only on a
+stored column, and then marks the bank full with the column's TUSER. The MAC
+array reads the banks alternately and releases a bank after its last read of
+it. A bank is either filling or full, so no macro is read and written in one
+cycle.
+
+Ray buffer
+----------
+
+Macro m (0 to 5) holds channels 16m to 16m+15 of every bin, channel 16m+i in
+bits 16i+15 to 16i, with bin b at address b. Macros 2g and 2g+1 form pair g and
+hold channel group g. A write covers the LANES / 16 macros of one slice (two at
+32 lanes), and a read covers all six and returns 1,536 bits, channel c in bits
+16c+15 to 16c.
+
+Every bin address is a slot. The write that completes bin b sets its full flag,
+and the grant of the resampler's read of bin b clears it. The MAC array starts
+the first slice of bin b only when the slot of bin b is free, so bin b of
+column n+1 is written only after the resampler has read bin b of column n. A
+write always wins the macros, and a resampler read that meets it waits a cycle.
+The write that completes bin 0 of a column also pushes the column's TUSER into
+a two-entry tag queue, which the resampler pops after it has taken bin 63.
+
+Angle table
+-----------
+
+The 128x64 macro holds entry e at address e. It is written as two 32-bit words
+through the configuration port. The low word (word 2e) goes into a holding
+register, and a write of the high word (word 2e+1) writes the high word and the
+held low word to entry e in one macro write. An entry therefore never holds
+half of an update. The resampler reads the entry of a column once, before it
+takes the column's bin 0, and its read always wins the macro's single port. A
+configuration access waits for it.
+
+Pipeline
+--------
+
+Every partition pin is captured by a flop near the pin, and every output comes
+straight from a flop. Macro read data is registered once below the macro row,
+so it is valid two cycles after the request cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Path
+     - Register stages in order
+   * - MAC
+     - Read request, macro read, read register below the column buffer row,
+       broadcast registers at the lane groups (one or more for the depth byte),
+       product (16 bits signed), accumulator (24 bits), rounding, ray write
+       register above the ray buffer row.
+   * - Resampler
+     - Ray read, read register below the ray buffer row (1,536 bits), merge
+       adders and run accumulator, record shift register, record pins.
+
+There is no back-pressure inside the MAC pipeline. A finished slice is always
+taken, because the slot was checked before the slice started.
+
+
+Top
+===
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Unit
+     - Function
+   * - ``bev_col_dist``
+     - Input skid buffer and three distribution stages along the south strip,
+       one under each partition column.
+   * - ``bev_rec_merge``
+     - Three merge stages that join each column's two partitions to the stream
+       from the west, record by record.
+   * - ``bev_apb_bridge``
+     - APB3 slave on ``pclk`` with a four-phase request and acknowledge into the
+       core domain.
+   * - ``bev_regs``
+     - Engine registers, and partition accesses over the configuration ports.
+   * - ``bev_mbist_ctrl``
+     - Starts the partitions' BIST engines and gathers done and fail.
+   * - ``bev_tap``
+     - IEEE 1149.1 TAP with IDCODE, BYPASS and MBIST.
+   * - ``bev_reset_ctrl``
+     - Reset synchronizers and the reset pipeline to each partition.
+   * - ``bev_clock_mux``
+     - Selects the core clock or the group's shift clock, once for each stagger
+       group and once for the APB side.
+
+Partition column k (k = 0, 1, 2, from west to east) holds ``u_partk`` in the
+south row and ``u_part(k+3)`` in the north row.
+
+Distribution
+------------
+
+Column beats enter a skid buffer at the west end of the strip and pass a chain
+of three distribution stages. The first stage samples TDEST and TUSER on beat 0
+and routes every beat up to TLAST with them. Stage k hands a record to
+partition k or k+3, or passes it east. A record with TDEST above 5 is discarded
+up to its TLAST in the first stage and counted. The first stage also checks the
+length of every record that it routes and counts length errors, and the
+partition discards such a record.
+
+A stage starts a record to partition N only while it sees ``col_free[N]`` high.
+The record at the head of the chain waits otherwise, and the whole stream waits
+with it. This is why the source sends columns in camera rotation and uses
+``s_col_free``, the top's registered copy of the six ``col_free`` flags (see
+*BEV pooling engine interface*, Where requests meet). A partition that is
+disabled reads ``col_free`` = 1 and discards whole records, so a disabled camera
+never blocks the stream.
+
+Merge
+-----
+
+Each merge stage keeps an 8-beat FIFO for each of its two partitions and picks
+whole records from its two partitions and from the stream arriving from the
+west. To give each partition one sixth of the output when all six are busy, the
+stages weight their inputs by the number of partitions behind them: 1 : 1 in
+stage 0, 2 : 1 : 1 (west, south, north) in stage 1 and 4 : 1 : 1 in stage 2. An
+input with no record ready is skipped. The last stage drives the east pins.
+Records are never interleaved, and the order between partitions is otherwise
+free.
+
+
+Floorplan
+=========
+
+Partition
+---------
+
+The column buffer is a row of three macro pairs along the north edge, and the
+ray buffer a second row of three pairs across the middle. In a pair the left
+macro is placed MY and the right one R0, so both pin edges face the channel
+between them. Each pair holds one role: depth, features A and features B in the
+column buffer (the two banks' macros of a role side by side), and channel groups
+0, 1 and 2 in the ray buffer. Read registers sit in the band below each row,
+next to the read pins on the lowest 12.3 um of the macro edge, and write
+registers in the band above. The MAC lanes fill the band between the two rows.
+The merge adders sit in the band below the ray buffer, each group's adders under
+its pair, and the record shift register runs east to the record pins. The
+angle table and the column input sit beside the pins, which are all on the
+south edge with the column pins west of the record pins.
+
+The outline follows from the macro rows and the cell area.
+
+* A 64x256 macro is 33.25 x 46.8 um = 1,556.1 um\ :sup:`2`, and the 128x64
+  macro 16.72 x 21.6 um = 361.2 um\ :sup:`2`. Twelve plus one give
+  19,034 um\ :sup:`2` of macros.
+* A pair is 33.25 + 16 + 33.25 = 82.5 um wide. The 16 um channel holds rows of
+  14 um, which get taps, and a 1 um halo on each macro. A row of three pairs is
+  247.5 um, and 2.25 um on each side makes the partition 252 um wide.
+* At 50,000 cells and a mean of about 0.21 um\ :sup:`2` a cell (a scan flop is
+  0.36 um\ :sup:`2`, a two-input gate 0.06 to 0.13 um\ :sup:`2`), the cells take
+  about 10,600 um\ :sup:`2` with taps (estimate).
+* Utilization counts cell area (with taps, without fill) plus macro area over
+  core area. At 66% the core is (10,600 + 19,034) / 0.66 = 44,900
+  um\ :sup:`2`, and 44,900 / 252 = 178 um high.
+
+The outline is about 252 x 178 um, and trial synthesis sets its height. Every
+1,000 cells more adds about 1.3 um.
+
+The pair channel holds only hold buffers and BIST muxes. Every M4 track along
+the lowest 12.3 um of a macro edge is a read pin (256 at 48 nm pitch), so a
+pair's 512 read bits leave the channel downwards. Its 14 um of rows have 388 M3
+and 291 M5 tracks, 679 in all before straps, so the read bits take three
+quarters of them.
+The write pins sit higher on the edge (19.5 to 31.8 um) and leave upwards on
+the same tracks.
+
+The partition has 641 pins: 266 column, 273 record, 78 configuration,
+``col_free``, 3 BIST, 18 scan, ``clk`` and ``rst_n``. On M5 at 48 nm pitch the
+252 um south edge has 5,250 tracks, so one pin every fourth track takes 123 um.
+
+Top
+---
+
+The partitions sit in two rows of three, all in R0, with 10 um between them and
+around them. A strip 30 um high along the south edge holds the top logic: the
+distribution at the west end, a merge stage under each partition column, and
+the APB bridge, registers, BIST controller, TAP and reset control in the
+middle.
+
+* Width: 4 x 10 + 3 x 252 = 796 um.
+* Height: 30 + 3 x 10 + 2 x 178 = 416 um.
+
+With a little margin at the edges the top is about 800 x 420 um, and the
+partitions' lower left corners lie near x = 10, 272 and 534 um and y = 40 and
+228 um.
+
+The column pins (275) are on the west edge and the record pins (276) on the east
+edge, both at strip height. On M4 a 30 um edge has 625 tracks, so one pin every
+second track takes 26 um. APB, JTAG, scan, ``clk`` and ``rst_n`` (130 pins) are on
+the south edge. Partition pins face south. Signals to the north row run on M7
+over the south row, about 640 a partition against 3,900 M7 tracks across it,
+and drop to the partition pins in the middle channel.
+
+The strip has about 23,900 um\ :sup:`2`. The merge FIFOs alone hold
+6 x 8 x 271 = 13,000 bits, so the top will likely count more than the 25,000
+cells first estimated. Even at its 50,000-cell limit it needs about
+10,500 um\ :sup:`2`, 44% of the strip (estimate).
+
+
+Clocks and timing
+=================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 15 15 45
+
+   * - Clock
+     - Period
+     - Mode
+     - Domain
+   * - ``clk``
+     - 740.7 ps
+     - func
+     - Partitions, distribution, merge, registers, BIST
+   * - ``pclk``
+     - 10 ns
+     - func
+     - APB side of the bridge, asynchronous to ``clk``
+   * - ``tck``
+     - 20 ns
+     - func
+     - TAP, asynchronous to both
+   * - ``shift_clk0`` to ``shift_clk2``
+     - 5 ns
+     - shift
+     - Stagger groups 0, 1 and 2
+
+Every clock has 25 ps setup and 8 ps hold uncertainty and 5% OCV. Setup is
+checked at SS and hold also at FF. In the partition's constraints the clock on
+port ``clk`` is ``clk`` in func and ``shift_clk`` in shift. Crossings between
+``pclk``, ``tck`` and ``clk`` go through ``bev_sync`` or the bridge's four-phase
+handshake and are bounded by set_max_delay.
+
+Port budgets
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 25 40
+
+   * - Ports
+     - Input and output delay
+     - Left for the engine
+   * - Column stream (``s_col_*``)
+     - 300 ps
+     - 440.7 ps
+   * - Record stream (``m_rec_*``)
+     - 400 ps
+     - 340.7 ps
+   * - APB (``p*``) and ``irq``
+     - 5 ns of 10 ns
+     - 5 ns
+   * - Partition pins
+     - 444.4 ps (60% of 740.7 ps)
+     - 296.3 ps inside the partition
+
+The partition gives the top 60% of the period on each side of its boundary. A
+path from a top register to a partition's pin flop has 444.4 ps in the top and
+296.3 ps inside the partition, and the reverse path is split the same way. Each
+level also takes its own 25 ps uncertainty on its side. ``irq`` comes from a
+``clk`` register and is a level, so the receiver synchronizes it.
+
+Clock latency at the partition boundary
+---------------------------------------
+
+Both levels count their budgets from the mean clock arrival at their own
+registers. If the top balanced its tree to the partition ``clk`` pins, the
+partition registers would be clocked later than the top's by the partition's
+own insertion delay, which would come off the top's 444 ps. The top's tree
+therefore clocks each partition's ``clk`` pin early by the insertion delay that
+the partition's timing view gives, at each corner and in both modes. The
+partition registers then line up with the top's, and the flat timing of the
+whole engine shows it. The top's own register latency must be at least the
+partition's insertion delay plus the delay from the clock root to the farthest
+partition pin.
+
+
+Resets
+======
+
+``rst_n`` resets the core: every ``clk`` register at the top and in the
+partitions. It is asserted and released through a two-flop ``bev_sync`` on
+``clk`` and then a reset pipeline, and the partitions' ``rst_n`` pins are
+driven from the pipeline so that the partition logic (behind its pin flop) and
+the top's port logic leave reset on the same edge. The port handshake outputs
+(``s_col_tready`` and ``m_rec_tvalid``) are registers. They fall on a ``clk``
+edge at least one edge before the logic behind them is reset, and rise only
+after it has left reset, so the neighbours see them change only on ``clk``
+edges. Every ``bev_clock_gate`` enables its clock while its reset is asserted,
+so registers behind a gate see the reset too. ``presetn`` resets the APB side
+of the bridge and ``trst_n`` the TAP.
+
+No port accepts a transfer while the logic behind it is in reset. While the
+core is in reset ``s_col_tready``, ``m_rec_tvalid``, ``s_col_free`` and ``irq``
+are low, and at the partition pins ``col_tready``, ``rec_tvalid``,
+``col_free``, ``cfg_ready`` and the top's ``rec_tready`` are low. APB accesses
+to the core end with PSLVERR.
+
+After a core reset every partition is disabled (``CTRL.ENABLE`` = 0) and its
+banks are empty. Software loads the angle tables and then enables the
+partitions. Until then each partition discards whole records and counts them.
+
+Minimum lengths
+---------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 20 65
+
+   * - Reset
+     - Minimum low time
+     - Derivation
+   * - ``rst_n``
+     - 16 ``clk`` cycles (11.85 ns)
+     - The synchronizer takes the falling edge on the second or third ``clk``
+       edge, since the first can be missed. The reset pipeline (at most four
+       stages) and the partition's pin flop follow, and the handshake outputs
+       fall one edge before the logic. A register behind a clock gate needs two
+       edges: the gate opens at the first and the register clears at the
+       second. That is at most 3 + 4 + 1 + 1 + 2 = 11 edges, so every register
+       has cleared before the release enters the synchronizer. The longer need
+       is the APB side's, which sees the core reset through a two-flop
+       synchronizer on ``pclk``. It is certain to sample it only if the reset
+       lasts longer than one ``pclk`` period (10 ns, 13.5 cycles) after the one
+       cycle that the ``clk`` synchronizer can lose, which needs 15 cycles. We
+       take 16, which leaves 1.1 ns.
+   * - ``presetn``
+     - 4 ``pclk`` cycles (40 ns)
+     - The two-flop synchronizer on ``pclk`` takes the falling edge on the
+       second or third edge, and the APB side's registers clear on the next. In
+       that time the synchronizers that bring the acknowledge and the core's
+       reset state into ``pclk`` (two flops each, not reset) are refreshed.
+   * - ``trst_n``
+     - 2 ``tck`` cycles (40 ns)
+     - The TAP's flops are reset asynchronously. The two-flop synchronizers
+       that bring the BIST status into ``tck`` have no reset and are refreshed
+       in two edges, so with ``tck`` running every register that the TAP can
+       capture holds a defined value when the TAP leaves reset. Five ``tck``
+       edges with TMS high reach the same TAP state without ``trst_n``.
+
+The lengths assume ``pclk`` at 100 MHz. A slower ``pclk`` needs ``rst_n`` held
+for one ``pclk`` period plus two ``clk`` cycles.
+
+A reset of one domain alone
+---------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Reset
+     - Effect
+   * - ``rst_n``
+     - The core is reset. Beats taken before ``s_col_tready`` falls are lost
+       with the reset, and so are stored columns and records in flight. A
+       record on ``m_rec`` can be cut before its TLAST, so the downstream
+       accumulator must be reset with the engine or drop a partial record. A
+       column that the source resumes after the reset arrives without its
+       first beats, is taken as a new record with an early TLAST, and is
+       discarded and counted as a length error. The APB side is not reset. It
+       ends every access with PSLVERR while it sees the core in reset, and for
+       up to 4 ``pclk`` cycles after ``rst_n`` rises. The TAP is not reset, and a
+       BIST START level that is already high when the core leaves reset does
+       not start BIST. A running BIST is abandoned, so the macros hold no valid
+       data and the angle tables must be reloaded.
+   * - ``presetn``
+     - The APB side is reset and an access in progress is abandoned without
+       PREADY. The core side completes what it had taken, so an abandoned write
+       may have taken effect, and then waits for the request to fall. The first
+       access after ``presetn`` rises is served, with extra wait states if the
+       core side is still finishing. The core and the TAP go on undisturbed.
+   * - ``trst_n``
+     - The TAP goes to Test-Logic-Reset and its instruction to IDCODE, and the
+       START level falls. A running BIST goes on, and a TAP reset never starts
+       one. The core and the APB side are undisturbed.
+
+
+Scan and stagger groups
+=======================
+
+Scan is full, and every clock gate takes ``scan_en`` on its test enable. In
+shift mode (``test_mode`` = 1, ``scan_en`` = 1) each clock mux passes its
+group's shift clock, including the APB side's, which takes ``shift_clk0``.
+``test_mode`` also blocks every macro's chip enable, so shift never writes a
+macro and the macros stay idle. The TAP and the reset synchronizers are off the
+chains.
+
+The groups follow the partition columns.
+
+======= ============================= ======== ========
+Group   Members                       Rising   Falling
+======= ============================= ======== ========
+0       top, ``u_part0``, ``u_part3`` 0        0.25 ns
+1       ``u_part1``, ``u_part4``      1.667 ns 1.917 ns
+2       ``u_part2``, ``u_part5``      3.333 ns 3.583 ns
+======= ============================= ======== ========
+
+The tester drives each shift clock at 200 MHz as a return-to-zero pulse 0.25 ns
+high. Both edges draw current, so every edge of one group must lie at least
+1.2 ns from every edge of another at every corner. The pulses leave 1.417 ns
+between groups (0.25 to 1.667, 1.917 to 3.333 and 3.583 to 5.0 ns), so the
+arrival of both edges, over all registers of all groups and including the
+partition trees, may spread by at most 0.2 ns. That keeps 1.217 ns. The
+offsets are measured on the routed levels at SS, TT and FF.
+
+Each partition has 8 chains and the top 16 segments. Top chain j (0 to 7) runs
+from ``scan_in[j]`` through ``u_part2``, ``u_part1``, ``u_part0`` and top
+segment j to ``scan_out[j]``. Chain 8 + j runs through ``u_part5``,
+``u_part4``, ``u_part3`` and top segment 8 + j. Every crossing between groups
+thus goes from a later group to an earlier one. Data launched by group 2 at
+3.333 ns is captured by group 1 at 6.667 ns, so setup keeps 3.333 ns and the
+1.667 ns offset adds to hold slack. A crossing from an earlier group to a later
+one would need a hold margin larger than the offset, and none is used.
+
+Only shift is a timing mode. Capture pulses reach the groups at the same
+offsets, so a pattern set must treat each group as a separate capture clock,
+because the top (group 0) launches into ``u_part1`` and ``u_part2`` before they
+capture.
+
+
+Memory BIST
+===========
+
+Each partition's ``bev_part_mbist`` runs March C- with solid backgrounds:
+up(w0), up(r0,w1), up(r1,w0), down(r0,w1), down(r1,w0), up(r0). It runs the
+twelve 64x256 macros together over addresses 0 to 63, then the angle table
+over 0 to 127, and ignores the fail bits of macros outside the current pass.
+Each wrapper compares in the cycle after a read, while the macro output holds
+the word, and registers its own mismatch bit. At one operation a cycle the run
+takes at least 10 x 64 + 10 x 128 = 1,920 cycles (1.4 us).
+
+A start from APB (``MBIST_CTRL``) or from the TAP is refused unless BIST is
+idle and every partition reads ``ENABLE`` = 0 and ``DRAINED`` = 1. The top reads
+each partition's ``STATUS`` over its configuration port and then pulses
+``mbist_start`` to all six. From the cycle in which a start is taken for this
+check until the start is refused or every partition reports done, partition
+``CTRL`` writes and all angle-table accesses are refused, and each partition holds itself disabled
+whatever ``CTRL`` says. BIST leaves every macro holding zeros, so software
+reloads the angle tables afterwards. The BIST run passes in simulation on the
+final netlist.
+
+
+Power
+=====
+
+Supply comes from a bump array at 50 um pitch over the whole block, VDD and VSS
+alternating in a checkerboard. Over 800 x 420 um that is 16 x 8 = 128 sites, 64
+of each. The top builds an M9 and M8 mesh over everything. Each partition has M1
+and M2 rails and M5 and M6 straps, with its supply pins on its M6 straps, and
+the top joins them from M8 through M7.
+
+The limit is 3% static drop per rail at 1.25 times peak functional power. Static
+drop scales with current, so at the workload's own power the limit is
+3% / 1.25 = 2.4%. Because the drops of the levels add, it is shared as 1.6% for
+the top (bumps to partition pins, and the top's cells) and 0.8% for a partition
+(its pins to its cells).
+
+Macro power is taken as 1.5 mW for every 64x256 macro, since each can be read
+every cycle, and 0.1 mW for the angle table, which is read once a column. That
+is 18.1 mW a partition and 108.6 mW for six. The peak case is the workload run
+with all six cameras streaming. The shift case is a run in shift mode with
+every flop toggling and every macro idle (0.1 mW each), judged against the same
+limits.
+
+Other targets: SLVT cells at most 32% at each level, partition signals on M1 to
+M6, top signals on M1 to M7, and supply on M8 and M9.
+
+
+Estimates
+=========
+
+Every figure in this document is a derivation, and measured figures are kept
+in the run records. The cell areas and counts, the strip's fill and the top's
+cell count are estimates until trial synthesis. The macro sizes and pin
+positions come from the abstract views of ``fakeram7_64x256`` and
+``fakeram7_128x64``, and their timing model is typical only (25 C), so slack on
+every path into or out of a macro at SS and FF is an estimate. The macro power
+is a planning figure, not one from the model.
