@@ -2,7 +2,7 @@
 package bev_pkg;
 
   // Sizing parameter: 16, 32 or 48 lanes a partition
-  localparam int LANES = 32;
+  localparam int LANES = 48;
 
   localparam int BEAT_BITS = 256;
   localparam int BINS = 64;

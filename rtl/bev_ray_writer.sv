@@ -1,4 +1,4 @@
-// STUB: port list only
+// Ray writer: rounds each finished slice to 16 bits and writes it to the ray buffer
 module bev_ray_writer
   import bev_pkg::*;
 (
@@ -24,4 +24,41 @@ module bev_ray_writer
   output logic                      rw_bin_last,
   output logic [6:0]                rw_column
 );
+
+  logic [LANES*RAY_BITS-1:0] rounded;
+
+  // Round half up, (acc + 128) >>> 8. The low 16 bits of the shift always hold the whole result.
+  for (genvar lane = 0; lane < LANES; lane++) begin : gen_round
+    assign rounded[RAY_BITS * lane +: RAY_BITS] =
+      RAY_BITS'((acc_data[ACC_BITS * lane +: ACC_BITS] + ACC_BITS'(128)) >> 8);
+  end
+
+  // Write register
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      rw_en <= 1'b0;
+    end else begin
+      rw_en <= acc_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (acc_valid) begin
+      rw_bin <= acc_bin;
+      rw_chan <= acc_chan;
+      rw_data <= rounded;
+      rw_bin_last <= acc_bin_last;
+      rw_column <= acc_column;
+    end
+  end
+
+  // Slot permission
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ray_bin_free <= '0;
+    end else begin
+      ray_bin_free <= ~bin_full;
+    end
+  end
+
 endmodule
