@@ -1,0 +1,26 @@
+# Tool invocations for the flow, with thread counts pinned
+
+SYNTH_THREADS := 8
+PNR_THREADS := 8
+SIM_THREADS := 4
+EQUIV_THREADS := 8
+
+# Synthesis
+# The script reads its inputs from SYNTH_* variables in the environment.
+SYNTH := gatesyn
+SYNTH_SCRIPT := tools/synth.tcl
+SYNTH_RUN = SYNTH_THREADS=$(SYNTH_THREADS) $(SYNTH) $(SYNTH_SCRIPT)
+
+# Place and route
+# The flow's stages run the router in place of OpenROAD, and own scripts run
+# in it directly with the same command line.
+PNR_EXE := $(shell command -v laypnr)
+PNR_RUN = $(PNR_EXE) -threads $(PNR_THREADS) -no_init -no_splash -exit
+ORFS_TOOL_ARGS = OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(PNR_THREADS)
+
+# Pictures come from OpenROAD itself, which draws and reads the router's DEF.
+VIEW_RUN = QT_QPA_PLATFORM=offscreen openroad -threads 1 -no_init -no_splash -exit
+
+# Simulation and equivalence
+SIM_RUN = poppy sim --threads $(SIM_THREADS)
+EQUIV_RUN = eqcheck --threads $(EQUIV_THREADS)
