@@ -1,0 +1,311 @@
+# Camera partition flow: synthesis, floorplan, placement and the abstract
+
+include tools/tools.mk
+
+# An including makefile keeps its own default goal.
+flow_default_goal := $(.DEFAULT_GOAL)
+
+ifeq ($(strip $(FLOW_HOME)),)
+  $(error FLOW_HOME must name the OpenROAD flow scripts' flow folder)
+endif
+ASAP7_DIR := $(FLOW_HOME)/platforms/asap7
+
+PARTITION := bev_partition
+PARTITION_BUILD := build/$(PARTITION)
+PARTITION_FLOW := flow/$(PARTITION)
+PARTITION_STAMPS := $(PARTITION_BUILD)/stamps
+PARTITION_SYNTH := $(PARTITION_BUILD)/synth
+PARTITION_NETLIST := $(PARTITION_SYNTH)/$(PARTITION).v
+PARTITION_WORK := $(PARTITION_BUILD)/orfs
+PARTITION_RESULTS := $(PARTITION_WORK)/results/asap7/$(PARTITION)/base
+PARTITION_REPORTS := $(PARTITION_BUILD)/reports
+PARTITION_ABSTRACT := $(PARTITION_BUILD)/abstract
+
+# The level's RTL, in the order that its design file lists it
+PARTITION_DESIGN := designs/$(PARTITION).json
+PARTITION_RTL := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(PARTITION_DESIGN))
+PARTITION_FUNC_SDC := constraints/$(PARTITION).func.sdc
+PARTITION_SHIFT_SDC := constraints/$(PARTITION).shift.sdc
+
+# Content stamps
+# A stage's stamp holds a hash of its inputs' contents and of its settings,
+# and is rewritten only when that hash changes, so a stage reruns on changed
+# content and never on a new date alone.
+define content_stamp
+	$(shell mkdir -p $(dir $@))$(file >$@.settings,$(2))
+	@sha256sum $(1) $@.settings | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(notdir $@): inputs changed"; fi
+endef
+
+.PHONY: FORCE
+FORCE:
+
+# Synthesis
+# Slow corner, LVT and SLVT, macros as black boxes. DFFHQx4 has no scan twin
+# and the scan flops come in after the floorplan, so synthesis uses neither.
+SYNTH_VT := L SL
+SYNTH_STD_LIBS := $(foreach vt,$(SYNTH_VT), \
+  $(ASAP7_DIR)/lib/NLDM/asap7sc7p5t_AO_$(vt)VT_SS_nldm_211120.lib.gz \
+  $(ASAP7_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_$(vt)VT_SS_nldm_220122.lib.gz \
+  $(ASAP7_DIR)/lib/NLDM/asap7sc7p5t_OA_$(vt)VT_SS_nldm_211120.lib.gz \
+  $(ASAP7_DIR)/lib/NLDM/asap7sc7p5t_SIMPLE_$(vt)VT_SS_nldm_211120.lib.gz \
+  $(ASAP7_DIR)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)VT_SS_nldm_220123.lib)
+SYNTH_MACRO_LIBS := $(ASAP7_DIR)/lib/NLDM/fakeram7_64x256.lib $(ASAP7_DIR)/lib/NLDM/fakeram7_128x64.lib
+SYNTH_LEFS := $(ASAP7_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,$(SYNTH_VT),$(ASAP7_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(ASAP7_DIR)/lef/fakeram7_64x256.lef $(ASAP7_DIR)/lef/fakeram7_128x64.lef
+SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*
+SYNTH_SLVT_PRICE := 0.04
+SYNTH_EFFORT := high
+PARTITION_SYNTH_ENV = \
+  SYNTH_TOP=$(PARTITION) \
+  SYNTH_OUT=$(PARTITION_SYNTH) \
+  SYNTH_RTL='$(PARTITION_RTL)' \
+  SYNTH_SDC=$(PARTITION_FUNC_SDC) \
+  SYNTH_SDC_DIR=/opt/signoff \
+  SYNTH_STD_LIBS='$(SYNTH_STD_LIBS)' \
+  SYNTH_MACRO_LIBS='$(SYNTH_MACRO_LIBS)' \
+  SYNTH_LEFS='$(SYNTH_LEFS)' \
+  SYNTH_DONT_USE='$(SYNTH_DONT_USE)' \
+  SYNTH_SLVT_PRICE=$(SYNTH_SLVT_PRICE) \
+  SYNTH_EFFORT=$(SYNTH_EFFORT)
+
+$(PARTITION_STAMPS)/synth: FORCE
+	$(call content_stamp,$(PARTITION_RTL) $(PARTITION_FUNC_SDC) $(SYNTH_SCRIPT) tools/tools.mk,$(PARTITION_SYNTH_ENV))
+
+$(PARTITION_NETLIST): $(PARTITION_STAMPS)/synth
+	@mkdir -p $(PARTITION_SYNTH)
+	$(PARTITION_SYNTH_ENV) $(SYNTH_RUN) > $(PARTITION_SYNTH)/synth.log 2>&1 || { tail -20 $(PARTITION_SYNTH)/synth.log; exit 1; }
+	@cat $(PARTITION_SYNTH)/cell_counts.rpt
+
+.PHONY: synth-partition
+synth-partition: $(PARTITION_NETLIST)
+
+# Layout stages
+# The flow's own steps run one by one (its do- targets), so that our stamps
+# alone decide what reruns. The platform sets its don't-use list after ours,
+# so ours goes on make's command line.
+PARTITION_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFLQx4*
+PARTITION_RUN_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(abspath $(PARTITION_FLOW)/config.mk) \
+  WORK_HOME=$(abspath $(PARTITION_WORK)) \
+  DONT_USE_CELLS='$(PARTITION_DONT_USE)' \
+  $(ORFS_TOOL_ARGS)
+PARTITION_LAYOUT_SETTINGS = $(PARTITION_DONT_USE) $(ORFS_TOOL_ARGS)
+
+PARTITION_FLOORPLAN_INPUTS := $(PARTITION_FLOW)/config.mk \
+  $(PARTITION_FLOW)/outline.tcl \
+  $(PARTITION_FLOW)/pins.tcl \
+  $(PARTITION_FLOW)/scan_flops.tcl \
+  $(PARTITION_FLOW)/macros.tcl \
+  $(PARTITION_FLOW)/channels.tcl \
+  $(PARTITION_FLOW)/taps.tcl \
+  $(PARTITION_FLOW)/grid.tcl \
+  $(PARTITION_FUNC_SDC)
+
+$(PARTITION_STAMPS)/floorplan: FORCE | $(PARTITION_NETLIST)
+	$(call content_stamp,$(PARTITION_NETLIST) $(PARTITION_FLOORPLAN_INPUTS),$(PARTITION_LAYOUT_SETTINGS))
+
+$(PARTITION_RESULTS)/2_floorplan.odb: $(PARTITION_STAMPS)/floorplan
+	$(PARTITION_RUN_ORFS) do-yosys do-1_synth do-floorplan
+
+.PHONY: floorplan-partition
+floorplan-partition: $(PARTITION_RESULTS)/2_floorplan.odb
+
+PARTITION_PLACE_INPUTS := $(PARTITION_STAMPS)/floorplan \
+  $(PARTITION_FLOW)/report_place.tcl \
+  $(PARTITION_FLOW)/picture.tcl
+PARTITION_LEFS := $(SYNTH_LEFS)
+
+$(PARTITION_STAMPS)/place: FORCE | $(PARTITION_RESULTS)/2_floorplan.odb
+	$(call content_stamp,$(PARTITION_PLACE_INPUTS),$(PARTITION_LAYOUT_SETTINGS))
+
+$(PARTITION_RESULTS)/3_place.odb: $(PARTITION_STAMPS)/place
+	$(PARTITION_RUN_ORFS) do-place
+	@mkdir -p $(PARTITION_REPORTS)
+	$(PARTITION_RUN_ORFS) run RUN_SCRIPT=$(abspath $(PARTITION_FLOW)/report_place.tcl) \
+	  PARTITION_REPORTS=$(abspath $(PARTITION_REPORTS)) > $(PARTITION_REPORTS)/place.log 2>&1
+	PICTURE_DEF=$(PARTITION_REPORTS)/3_place.def PICTURE_LEFS='$(PARTITION_LEFS)' \
+	  PICTURE_PNG=$(PARTITION_REPORTS)/3_place.png \
+	  $(VIEW_RUN) $(PARTITION_FLOW)/picture.tcl > $(PARTITION_REPORTS)/picture.log 2>&1
+	@cat $(PARTITION_REPORTS)/place_summary.rpt
+
+.PHONY: place-partition
+place-partition: $(PARTITION_RESULTS)/3_place.odb
+
+# ---------------------------------------------------------------------------
+# Engine top level: synthesis, floorplan and placement
+# The six partitions are read as the partition's abstract LEF and its timing
+# view at each corner. POOL_PARTITION_LATENCY is the clock insertion delay
+# (ps, slow corner) that the views count into their arcs: none for views
+# written from the placed partition, which has no tree yet.
+
+POOL := bev_pool
+POOL_BUILD := build/$(POOL)
+POOL_FLOW := flow/$(POOL)
+POOL_STAMPS := $(POOL_BUILD)/stamps
+POOL_SYNTH := $(POOL_BUILD)/synth
+POOL_NETLIST := $(POOL_SYNTH)/$(POOL).v
+POOL_WORK := $(POOL_BUILD)/orfs
+POOL_RESULTS := $(POOL_WORK)/results/asap7/$(POOL)/base
+POOL_REPORTS := $(POOL_BUILD)/reports
+POOL_THREADS := 6
+
+POOL_PARTITION_LEF ?= $(PARTITION_ABSTRACT)/$(PARTITION).lef
+POOL_PARTITION_SLOW ?= $(PARTITION_ABSTRACT)/$(PARTITION)_slow.lib
+POOL_PARTITION_FAST ?= $(PARTITION_ABSTRACT)/$(PARTITION)_fast.lib
+POOL_PARTITION_LATENCY ?= 0
+POOL_VIEWS := $(POOL_PARTITION_LEF) $(POOL_PARTITION_SLOW) $(POOL_PARTITION_FAST)
+
+POOL_RTL := \
+  rtl/bev_pkg.sv \
+  rtl/bev_sync.sv \
+  rtl/bev_clock_gate.sv \
+  rtl/bev_clock_mux.sv \
+  rtl/bev_col_dist.sv \
+  rtl/bev_rec_merge.sv \
+  rtl/bev_apb_bridge.sv \
+  rtl/bev_regs.sv \
+  rtl/bev_mbist_ctrl.sv \
+  rtl/bev_tap.sv \
+  rtl/bev_reset_ctrl.sv \
+  rtl/bev_pool.sv
+POOL_FUNC_SDC := constraints/$(POOL).func.sdc
+POOL_SHIFT_SDC := constraints/$(POOL).shift.sdc
+
+# Synthesis
+# As for the partition, with the partitions as black boxes that their slow
+# view describes. The views come from the partition's flow.
+POOL_SYNTH_ENV = \
+  SYNTH_TOP=$(POOL) \
+  SYNTH_OUT=$(POOL_SYNTH) \
+  SYNTH_RTL='$(POOL_RTL)' \
+  SYNTH_SDC=$(POOL_FUNC_SDC) \
+  SYNTH_SDC_DIR=/opt/signoff \
+  SYNTH_STD_LIBS='$(SYNTH_STD_LIBS)' \
+  SYNTH_MACRO_LIBS='$(POOL_PARTITION_SLOW)' \
+  SYNTH_LEFS='$(filter-out %fakeram7_64x256.lef %fakeram7_128x64.lef,$(SYNTH_LEFS)) $(POOL_PARTITION_LEF)' \
+  SYNTH_DONT_USE='$(SYNTH_DONT_USE)' \
+  SYNTH_SLVT_PRICE=$(SYNTH_SLVT_PRICE) \
+  SYNTH_EFFORT=$(SYNTH_EFFORT)
+
+$(POOL_STAMPS)/synth: FORCE | $(POOL_PARTITION_LEF)
+	$(call content_stamp,$(POOL_RTL) $(POOL_FUNC_SDC) $(POOL_VIEWS) $(SYNTH_SCRIPT) tools/tools.mk,$(POOL_SYNTH_ENV))
+
+$(POOL_NETLIST): SYNTH_THREADS := $(POOL_THREADS)
+$(POOL_NETLIST): $(POOL_STAMPS)/synth
+	@mkdir -p $(POOL_SYNTH)
+	$(POOL_SYNTH_ENV) $(SYNTH_RUN) > $(POOL_SYNTH)/synth.log 2>&1 || { tail -20 $(POOL_SYNTH)/synth.log; exit 1; }
+	@cat $(POOL_SYNTH)/cell_counts.rpt
+
+.PHONY: synth-pool
+synth-pool: $(POOL_NETLIST)
+
+# Layout stages
+POOL_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFLQx4*
+POOL_RUN_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(abspath $(POOL_FLOW)/config.mk) \
+  WORK_HOME=$(abspath $(POOL_WORK)) \
+  POOL_PARTITION_LEF=$(abspath $(POOL_PARTITION_LEF)) \
+  POOL_PARTITION_SLOW=$(abspath $(POOL_PARTITION_SLOW)) \
+  POOL_PARTITION_FAST=$(abspath $(POOL_PARTITION_FAST)) \
+  POOL_PARTITION_LATENCY=$(POOL_PARTITION_LATENCY) \
+  DONT_USE_CELLS='$(POOL_DONT_USE)' \
+  OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(POOL_THREADS)
+POOL_LAYOUT_SETTINGS = $(POOL_DONT_USE) $(PNR_EXE) $(POOL_THREADS) $(POOL_PARTITION_LATENCY)
+
+POOL_FLOORPLAN_INPUTS := $(POOL_FLOW)/config.mk \
+  $(POOL_FLOW)/outline.tcl \
+  $(POOL_FLOW)/pins.tcl \
+  $(POOL_FLOW)/scan_flops.tcl \
+  $(POOL_FLOW)/partitions.tcl \
+  $(POOL_FLOW)/taps.tcl \
+  $(POOL_FLOW)/bumps.tcl \
+  $(POOL_FLOW)/grid.tcl \
+  $(POOL_FLOW)/strip.tcl \
+  $(POOL_FUNC_SDC) \
+  $(POOL_VIEWS)
+
+$(POOL_STAMPS)/floorplan: FORCE | $(POOL_NETLIST)
+	$(call content_stamp,$(POOL_NETLIST) $(POOL_FLOORPLAN_INPUTS),$(POOL_LAYOUT_SETTINGS))
+
+$(POOL_RESULTS)/2_floorplan.odb: $(POOL_STAMPS)/floorplan
+	$(POOL_RUN_ORFS) do-yosys do-1_synth do-floorplan
+
+.PHONY: floorplan-pool
+floorplan-pool: $(POOL_RESULTS)/2_floorplan.odb
+
+POOL_PLACE_INPUTS := $(POOL_STAMPS)/floorplan \
+  $(POOL_FLOW)/early_clock.tcl \
+  $(POOL_FLOW)/strip_release.tcl \
+  $(POOL_FLOW)/report_place.tcl \
+  $(POOL_FLOW)/picture.tcl
+POOL_LEFS := $(filter-out %fakeram7_64x256.lef %fakeram7_128x64.lef,$(SYNTH_LEFS)) \
+  $(POOL_PARTITION_LEF)
+
+$(POOL_STAMPS)/place: FORCE | $(POOL_RESULTS)/2_floorplan.odb
+	$(call content_stamp,$(POOL_PLACE_INPUTS),$(POOL_LAYOUT_SETTINGS))
+
+# The flow's placement ends with repair_design. Its timing repair on the
+# placed design (the step after placement) runs here too, since placement is
+# judged by its timing.
+$(POOL_RESULTS)/3_place.odb: $(POOL_STAMPS)/place
+	$(POOL_RUN_ORFS) do-place do-3_6_place_repair_timing
+	@mkdir -p $(POOL_REPORTS)
+	$(POOL_RUN_ORFS) run RUN_SCRIPT=$(abspath $(POOL_FLOW)/report_place.tcl) \
+	  POOL_REPORTS=$(abspath $(POOL_REPORTS)) > $(POOL_REPORTS)/place.log 2>&1
+	PICTURE_DEF=$(POOL_REPORTS)/3_place.def PICTURE_LEFS='$(POOL_LEFS)' \
+	  PICTURE_PNG=$(POOL_REPORTS)/3_place.png \
+	  $(VIEW_RUN) $(POOL_FLOW)/picture.tcl > $(POOL_REPORTS)/picture.log 2>&1
+	@cat $(POOL_REPORTS)/place_summary.rpt
+
+.PHONY: place-pool
+place-pool: $(POOL_RESULTS)/3_place.odb
+
+# Bump feed points for the IR check
+# One point a strap under each bump's pad, on M9, from the placed layout.
+POOL_BUMP_SOURCES := $(POOL_REPORTS)/bump_sources.toml
+
+$(POOL_BUMP_SOURCES): $(POOL_RESULTS)/3_place.odb $(POOL_FLOW)/bumps.tcl $(POOL_FLOW)/bump_sources.tcl
+	@mkdir -p $(POOL_REPORTS)
+	$(POOL_RUN_ORFS) run RUN_SCRIPT=$(abspath $(POOL_FLOW)/bump_sources.tcl) \
+	  POOL_LAYOUT=$(abspath $<) POOL_BUMP_SOURCES=$(abspath $@) > $(POOL_REPORTS)/bump_sources.log 2>&1
+
+.PHONY: bump-sources-pool
+bump-sources-pool: $(POOL_BUMP_SOURCES)
+
+# Layout picture for the documents
+# Cells show only at about 4 pixels a micron, so the picture is drawn large
+# and scaled down.
+PARTITION_PICTURE := doc/images/$(PARTITION)_placed.png
+
+$(PARTITION_PICTURE): $(PARTITION_RESULTS)/3_place.odb $(PARTITION_FLOW)/shrink_picture.py
+	@mkdir -p $(dir $@)
+	QT_QPA_PLATFORM=offscreen klayout -zz -rd source=$(PARTITION_REPORTS)/3_place.png \
+	  -rd target=$@ -rd width=800 -r $(PARTITION_FLOW)/shrink_picture.py
+
+.PHONY: picture-partition
+picture-partition: $(PARTITION_PICTURE)
+
+# Abstract for the top
+# A LEF and one timing view a corner, each written in a session that loads
+# that corner alone, from the functional SDC without its driving cells.
+PARTITION_ABSTRACT_SDC := $(PARTITION_ABSTRACT)/$(PARTITION).abstract.sdc
+PARTITION_CORNERS := slow fast
+
+$(PARTITION_STAMPS)/abstract: FORCE | $(PARTITION_RESULTS)/3_place.odb
+	$(call content_stamp,$(PARTITION_STAMPS)/place $(PARTITION_FUNC_SDC) $(PARTITION_FLOW)/abstract.tcl,$(PARTITION_CORNERS))
+
+$(PARTITION_ABSTRACT)/$(PARTITION).lef: $(PARTITION_STAMPS)/abstract
+	@mkdir -p $(PARTITION_ABSTRACT)
+	grep -v '^set_driving_cell' $(PARTITION_FUNC_SDC) > $(PARTITION_ABSTRACT_SDC)
+	$(foreach corner,$(PARTITION_CORNERS), \
+	  $(PARTITION_RUN_ORFS) run RUN_SCRIPT=$(abspath $(PARTITION_FLOW)/abstract.tcl) CORNERS=$(corner) \
+	    ABSTRACT_SDC=$(abspath $(PARTITION_ABSTRACT_SDC)) ABSTRACT_DIR=$(abspath $(PARTITION_ABSTRACT)) \
+	    > $(PARTITION_ABSTRACT)/$(corner).log 2>&1 || { tail -20 $(PARTITION_ABSTRACT)/$(corner).log; exit 1; } ;)
+	@ls -l $(PARTITION_ABSTRACT)
+
+.PHONY: abstract-partition
+abstract-partition: $(PARTITION_ABSTRACT)/$(PARTITION).lef
+
+.DEFAULT_GOAL := $(flow_default_goal)

@@ -1,0 +1,51 @@
+# Camera partition: implementation settings
+include = "signoff/bev_partition.limits.toml"
+design = "designs/bev_partition.json"
+
+[files]
+synth = "build/bev_partition/synth/bev_partition.v"
+def = "build/bev_partition/final/bev_partition.def"
+gds = "build/bev_partition/final/bev_partition.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/bev_partition.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/bev_partition.shift.sdc"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["rtl/macro_models/fakeram7_64x256.sv"]
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["rtl/macro_models/fakeram7_128x64.sv"]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and chains are stitched after the first global placement"
+
+# Port budgets
+# The top takes 60% of the period on its side of every partition pin, so the
+# partition's own SDC leaves 444 ps outside. In shift the same pins run at 5 ns.
+[[timing.port]]
+name = ["*"]
+modes = ["func"]
+input_ns = [0.0, 0.444]
+output_ns = [0.0, 0.444]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5
+against = "mean"
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5
+against = "mean"
