@@ -110,7 +110,7 @@ module bev_mac_array
   logic [7:0]            depth_byte;
   logic [GROUPS-1:0]     enable_copy;
   logic [SOURCES-1:0]    select_copy [GROUPS];
-  logic [GROUPS-1:0]     load_copy;
+  logic [LANES-1:0]      load_copy;
 
   assign row_last = cursor_row == 5'(ROWS - 1);
   assign slice_last = cursor_slice == SLICE_BITS'(SLICES - 1);
@@ -244,7 +244,8 @@ module bev_mac_array
   end
 
   // Lane group controls, one copy a group to keep their fanout local. The lane clocks run for the
-  // three edges that take a step from the feature register to the accumulator.
+  // three edges that take a step from the feature register to the accumulator. The first-row flag
+  // has a copy in every lane, because it selects all 24 bits of the accumulate loop.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       enable_copy <= '0;
@@ -254,7 +255,7 @@ module bev_mac_array
       end
     end else begin
       enable_copy <= {GROUPS{valid_d1 | valid_d2 | valid_d3}};
-      load_copy <= {GROUPS{first_d3}};
+      load_copy <= {LANES{first_d3}};
       for (int group = 0; group < GROUPS; group++) begin
         for (int source = 0; source < SOURCES; source++) begin
           select_copy[group][source] <= 32'(slice_d1) % SOURCES == source;
@@ -306,7 +307,7 @@ module bev_mac_array
       always_ff @(posedge lane_clk) begin
         feature <= feature_pick;
         product <= product_next;
-        accumulator <= load_copy[group] ? addend : accumulator + addend;
+        accumulator <= load_copy[INDEX] ? addend : accumulator + addend;
       end
 
       assign acc_data[ACC_BITS * INDEX +: ACC_BITS] = accumulator;
