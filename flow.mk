@@ -113,6 +113,7 @@ $(PARTITION_RESULTS)/2_floorplan.odb: $(PARTITION_STAMPS)/floorplan
 floorplan-partition: $(PARTITION_RESULTS)/2_floorplan.odb
 
 PARTITION_PLACE_INPUTS := $(PARTITION_STAMPS)/floorplan \
+  $(PARTITION_FLOW)/scan_chains.tcl \
   $(PARTITION_FLOW)/report_place.tcl \
   $(PARTITION_FLOW)/picture.tcl
 PARTITION_LEFS := $(SYNTH_LEFS)
@@ -121,6 +122,7 @@ $(PARTITION_STAMPS)/place: FORCE | $(PARTITION_RESULTS)/2_floorplan.odb
 	$(call content_stamp,$(PARTITION_PLACE_INPUTS),$(PARTITION_LAYOUT_SETTINGS))
 
 $(PARTITION_RESULTS)/3_place.odb: $(PARTITION_STAMPS)/place
+	@mkdir -p $(PARTITION_BUILD)/scan
 	$(PARTITION_RUN_ORFS) do-place
 	@mkdir -p $(PARTITION_REPORTS)
 	$(PARTITION_RUN_ORFS) run RUN_SCRIPT=$(abspath $(PARTITION_FLOW)/report_place.tcl) \
@@ -237,6 +239,7 @@ floorplan-pool: $(POOL_RESULTS)/2_floorplan.odb
 
 POOL_PLACE_INPUTS := $(POOL_STAMPS)/floorplan \
   $(POOL_FLOW)/early_clock.tcl \
+  $(POOL_FLOW)/repair_place.tcl \
   $(POOL_FLOW)/strip_release.tcl \
   $(POOL_FLOW)/report_place.tcl \
   $(POOL_FLOW)/picture.tcl
@@ -246,12 +249,12 @@ POOL_LEFS := $(filter-out %fakeram7_64x256.lef %fakeram7_128x64.lef,$(SYNTH_LEFS
 $(POOL_STAMPS)/place: FORCE | $(POOL_RESULTS)/2_floorplan.odb
 	$(call content_stamp,$(POOL_PLACE_INPUTS),$(POOL_LAYOUT_SETTINGS))
 
-# The flow's placement ends with repair_design. Its timing repair on the
-# placed design (the step after placement) runs here too, since placement is
-# judged by its timing.
+# The flow's placement ends with repair_design. Setup repair on the placed
+# design runs here too, since placement is judged by its timing.
 $(POOL_RESULTS)/3_place.odb: $(POOL_STAMPS)/place
-	$(POOL_RUN_ORFS) do-place do-3_6_place_repair_timing
+	$(POOL_RUN_ORFS) do-place
 	@mkdir -p $(POOL_REPORTS)
+	$(POOL_RUN_ORFS) run RUN_SCRIPT=$(abspath $(POOL_FLOW)/repair_place.tcl) > $(POOL_REPORTS)/repair.log 2>&1
 	$(POOL_RUN_ORFS) run RUN_SCRIPT=$(abspath $(POOL_FLOW)/report_place.tcl) \
 	  POOL_REPORTS=$(abspath $(POOL_REPORTS)) > $(POOL_REPORTS)/place.log 2>&1
 	PICTURE_DEF=$(POOL_REPORTS)/3_place.def PICTURE_LEFS='$(POOL_LEFS)' \
@@ -261,6 +264,16 @@ $(POOL_RESULTS)/3_place.odb: $(POOL_STAMPS)/place
 
 .PHONY: place-pool
 place-pool: $(POOL_RESULTS)/3_place.odb
+
+# Placement picture for the documents: cell density over the floorplan.
+POOL_PICTURE := doc/images/$(POOL)_placed.png
+
+$(POOL_PICTURE): $(POOL_RESULTS)/3_place.odb
+	@mkdir -p $(dir $@)
+	cp $(POOL_REPORTS)/3_place.png $@
+
+.PHONY: picture-pool
+picture-pool: $(POOL_PICTURE)
 
 # Bump feed points for the IR check
 # One point a strap under each bump's pad, on M9, from the placed layout.

@@ -5,3 +5,14 @@ partition-place-3,placement,-11.4,-11.4,-0.8,227,not routed,7353.2
 partition-place-4,placement,-17.0,-18.1,-4.2,208,not routed,7381.5
 partition-place-5,placement,-64.1,-168.1,-4.2,223,not routed,7252.6
 partition-place-6,placement,1.9,0.0,-3.9,175,not routed,7215.6
+bev_pool-place-1,placement,-581.7,-22197.1,-103.8,not kept,not routed,9261.3
+bev_pool-place-2,placement,-481.6,-187682.3,-103.6,not kept,not routed,8897.5
+bev_pool-place-3,placement,-127.6,-789.9,0.9,not kept,not routed,9103.0
+bev_pool-place-4,placement,-17.4,-26.0,7.8,not kept,not routed,9197.5
+bev_pool-place-5,placement,-61.4,-585.9,1.6,not kept,not routed,9195.5
+bev_pool-place-6,placement,-85.6,-1478.3,1.9,not kept,not routed,9509.5
+bev_pool-place-7,placement,-58.5,-208.5,4.2,2,not routed,9254.6
+bev_pool-place-8,placement,-49.6,-287.9,3.3,not kept,not routed,9202.1
+bev_pool-place-9,placement,-75.7,-1393.8,8.9,not kept,not routed,9391.5
+bev_pool-place-10,placement,19.5,0.0,3.3,not kept,not routed,9384.0
+bev_pool-place-11,placement,21.2,0.0,2.4,143,not routed,9635.2
