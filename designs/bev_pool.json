@@ -31,7 +31,8 @@
   "model": "model/bev_model.py",
   "macros": [
     "fakeram7_64x256",
-    "fakeram7_128x64"
+    "fakeram7_128x64",
+    "bev_partition"
   ],
   "platform": "asap7",
   "goal": {
