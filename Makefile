@@ -8,7 +8,7 @@ SIGNOFF := signoff
 LEVELS := bev_partition bev_pool
 CHECK_OUT := build/checks
 
-.PHONY: ci model-check cases-check bench design-check mutants early floorplan-check signoff
+.PHONY: ci model-check cases-check bench design-check mutants early placed-slack floorplan-check
 
 # Reference model and generated cases
 model-check:
@@ -31,7 +31,6 @@ design-check:
 mutants:
 	$(SIGNOFF) run signoff/bev_pool.toml --only mutants --out $(CHECK_OUT)/bev_pool.mutants
 
-ci: model-check cases-check design-check
 
 # Floorplan and scan targets of each placed level
 # The check runs a second time on a copy whose first column-buffer macro is
@@ -55,3 +54,15 @@ floorplan-check: place-partition place-pool
 	  $(FLOORPLAN_CHECK) > $(CHECK_OUT)/floorplan_bad.log 2>&1; then \
 	  echo "floorplan check passed a turned macro"; exit 1; \
 	else grep -E '^FAIL' $(CHECK_OUT)/floorplan_bad.log; echo "floorplan check fails on a turned macro, as it must"; fi
+
+# Constraints and taps of each placed level, before routing
+early: place-partition place-pool
+	$(SIGNOFF) run signoff/bev_partition.toml --early $(PARTITION_REPORTS)/3_place.def --out $(CHECK_OUT)/bev_partition.early
+	$(SIGNOFF) run signoff/bev_pool.toml --early $(POOL_REPORTS)/3_place.def --out $(CHECK_OUT)/bev_pool.early
+
+# Placed setup and hold, against the open items
+placed-slack: place-partition place-pool
+	bash checks/placed_slack.sh bev_partition $(PARTITION_REPORTS)/place_summary.rpt
+	bash checks/placed_slack.sh bev_pool $(POOL_REPORTS)/place_summary.rpt
+
+ci: model-check cases-check design-check mutants place-partition place-pool placed-slack floorplan-check early
