@@ -67,7 +67,8 @@
     "instance": "dut.u_part0",
     "plusargs": [
       "+test=workload",
-      "+test=stalls",
+      "+test=stalls +seed=1",
+      "+test=stalls +seed=2",
       "+test=regs",
       "+test=resets",
       "+test=errors",

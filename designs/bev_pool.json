@@ -104,7 +104,8 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=stalls",
+      "+test=stalls +seed=1",
+      "+test=stalls +seed=2",
       "+test=regs",
       "+test=resets",
       "+test=errors",
