@@ -1,0 +1,193 @@
+// APB3 slave with a four-phase request and acknowledge into the core clock.
+// The pclk side holds address, data and direction stable under req, and the
+// core side captures them on req, runs the access and holds the result under
+// ack. A core reset raises blocked, which ends every access on the pclk side
+// with PSLVERR, and the core takes no request until the pclk side's copy of
+// blocked has come back high and fallen again, so a request that ended with
+// PSLVERR is never carried out afterwards.
+module bev_apb_bridge (
+  // APB side
+  input  logic        pclk,
+  input  logic        presetn,
+  input  logic [13:0] paddr,
+  input  logic        psel,
+  input  logic        penable,
+  input  logic        pwrite,
+  input  logic [31:0] pwdata,
+  output logic [31:0] prdata,
+  output logic        pready,
+  output logic        pslverr,
+
+  // core side
+  input  logic        clk,
+  input  logic        rst_n,
+  output logic        access_valid,
+  output logic [13:0] access_addr,
+  output logic        access_write,
+  output logic [31:0] access_wdata,
+  input  logic        response_valid,
+  input  logic [31:0] response_rdata,
+  input  logic        response_error
+);
+
+  typedef enum logic [1:0] {
+    APB_IDLE,
+    APB_WAIT,
+    APB_DRAIN
+  } apb_state_t;
+
+  typedef enum logic [1:0] {
+    CORE_IDLE,
+    CORE_BUSY,
+    CORE_ACK
+  } core_state_t;
+
+  apb_state_t  apb_state;
+  logic        preset_sync_n;
+  logic        req;
+  logic        ack_seen;
+  logic        blocked_seen;
+  logic [13:0] hold_addr;
+  logic        hold_write;
+  logic [31:0] hold_wdata;
+
+  core_state_t core_state;
+  logic        req_seen;
+  logic        ack;
+  logic        blocked;
+  logic        blocked_echo;
+  logic [31:0] result_rdata;
+  logic        result_error;
+
+  // APB side
+  bev_sync u_preset_sync (
+    .clk (pclk),
+    .d   (presetn),
+    .q   (preset_sync_n)
+  );
+
+  bev_sync #(
+    .WIDTH (2)
+  ) u_ack_sync (
+    .clk (pclk),
+    .d   ({ack, blocked}),
+    .q   ({ack_seen, blocked_seen})
+  );
+
+  // An access starts in its access phase. One that is under way when presetn
+  // is released is therefore still answered.
+  always_ff @(posedge pclk) begin
+    if (!preset_sync_n) begin
+      apb_state <= APB_IDLE;
+      req <= 1'b0;
+      pready <= 1'b0;
+      pslverr <= 1'b0;
+      prdata <= '0;
+    end else begin
+      pready <= 1'b0;
+      pslverr <= 1'b0;
+      case (apb_state)
+        APB_IDLE: begin
+          if (psel && penable && !pready) begin
+            if (blocked_seen) begin
+              pready <= 1'b1;
+              pslverr <= 1'b1;
+              prdata <= '0;
+            end else if (!ack_seen) begin
+              req <= 1'b1;
+              apb_state <= APB_WAIT;
+            end
+          end
+        end
+        APB_WAIT: begin
+          if (ack_seen) begin
+            pready <= 1'b1;
+            pslverr <= result_error;
+            prdata <= result_rdata;
+            req <= 1'b0;
+            apb_state <= APB_DRAIN;
+          end else if (blocked_seen) begin
+            pready <= 1'b1;
+            pslverr <= 1'b1;
+            prdata <= '0;
+            req <= 1'b0;
+            apb_state <= APB_DRAIN;
+          end
+        end
+        default: begin
+          if (!ack_seen) begin
+            apb_state <= APB_IDLE;
+          end
+        end
+      endcase
+    end
+  end
+
+  always_ff @(posedge pclk) begin
+    if (apb_state == APB_IDLE) begin
+      hold_addr <= paddr;
+      hold_write <= pwrite;
+      hold_wdata <= pwdata;
+    end
+  end
+
+  // Core side
+  bev_sync #(
+    .WIDTH (2)
+  ) u_req_sync (
+    .clk (clk),
+    .d   ({req, blocked_seen}),
+    .q   ({req_seen, blocked_echo})
+  );
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      core_state <= CORE_IDLE;
+      ack <= 1'b0;
+      blocked <= 1'b1;
+      access_valid <= 1'b0;
+    end else begin
+      access_valid <= 1'b0;
+      if (blocked && blocked_echo) begin
+        blocked <= 1'b0;
+      end
+      case (core_state)
+        CORE_IDLE: begin
+          if (req_seen && !blocked && !blocked_echo) begin
+            access_valid <= 1'b1;
+            core_state <= CORE_BUSY;
+          end
+        end
+        CORE_BUSY: begin
+          if (response_valid) begin
+            ack <= 1'b1;
+            core_state <= CORE_ACK;
+          end
+        end
+        default: begin
+          if (!req_seen) begin
+            ack <= 1'b0;
+            core_state <= CORE_IDLE;
+          end
+        end
+      endcase
+    end
+  end
+
+  // Request fields are stable under req, and the result under ack
+  always_ff @(posedge clk) begin
+    if (core_state == CORE_IDLE && req_seen && !blocked && !blocked_echo) begin
+      access_addr <= hold_addr;
+      access_write <= hold_write;
+      access_wdata <= hold_wdata;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (response_valid && core_state == CORE_BUSY) begin
+      result_rdata <= response_rdata;
+      result_error <= response_error;
+    end
+  end
+
+endmodule
