@@ -66,3 +66,7 @@ placed-slack: place-partition place-pool
 	bash checks/placed_slack.sh bev_pool $(POOL_REPORTS)/place_summary.rpt
 
 ci: model-check cases-check design-check mutants place-partition place-pool placed-slack floorplan-check early
+
+# Synthesis of both levels, with their cell counts
+synth: synth-partition synth-pool
+.PHONY: synth

@@ -46,7 +46,7 @@ is closed until its run passes, and the run records hold the results.
      - Return-to-zero pulses 0.25 ns high at 0, 1.667 and 3.333 ns. Both edges
        count, and arrival may spread by at most 0.2 ns over all registers at
        SS, TT and FF.
-     - ``make offsets`` at three corners, ``make flat-timing`` in shift
+     - ``make offsets`` (planned) at three corners, ``make flat-timing`` (planned) in shift
    * - R4
      - A top tree balanced to the partition pins clocked the partition
        registers one insertion delay late (about 280 ps at SS), which left the
@@ -55,7 +55,7 @@ is closed until its run passes, and the run records hold the results.
      - serious
      - The top clocks each partition's ``clk`` pin early by the partition's
        insertion delay, and both levels count budgets from register arrival.
-     - ``make flat-timing``, func and shift, SS and FF
+     - ``make flat-timing`` (planned), func and shift, SS and FF
    * - R5
      - Three columns in a row for one camera held the column stream until a
        bank freed, so every camera waited and a column took more than twice
@@ -63,7 +63,7 @@ is closed until its run passes, and the run records hold the results.
      - serious
      - Columns come in camera rotation with at most two outstanding for any
        camera, and ``s_col_free`` shows which partitions have a free bank.
-     - ``test=workload`` (throughput), ``test=rotation`` (three columns in a
+     - ``test=workload`` (throughput), ``test=errors`` (three columns in a
        row for one camera, nothing lost)
    * - R6
      - BIST started during traffic took beats behind the BIST muxes and sent
@@ -109,7 +109,7 @@ is closed until its run passes, and the run records hold the results.
      - moderate
      - The low word is held in a register and the whole entry is written with
        the high word. The resampler's read has priority.
-     - ``test=rewrite`` (an entry rewritten in traffic, also between its two
+     - ``test=regs`` (an entry rewritten in traffic, also between its two
        halves)
    * - R11
      - The configuration map did not fit: a 1 KB window left no room for
@@ -123,7 +123,7 @@ is closed until its run passes, and the run records hold the results.
        them read the same value.
      - moderate
      - ``pclk`` passes a clock mux that selects ``shift_clk0`` in test mode.
-     - ``make scan-sim`` on the final netlists
+     - ``make scan-sim`` (planned) on the final netlists
    * - R13
      - The cell limits of 100,000 and 50,000 let a level grow past the
        110,000 synthesized cells that one sign-off run can hold.
@@ -149,7 +149,7 @@ is closed until its run passes, and the run records hold the results.
        outputs are registers that fall on a ``clk`` edge before the logic
        behind them is reset.
      - ``test=resets`` (``rst_n`` alone in mid-traffic, handshakes change only
-       on ``clk`` edges), ``test=reset_sweep`` (``rst_n`` in every cycle of an
+       on ``clk`` edges), ``test=resets`` (``rst_n`` in every cycle of an
        APB transfer)
    * - S3
      - Nothing said what a disabled partition does with columns. Disabling one
@@ -160,7 +160,7 @@ is closed until its run passes, and the run records hold the results.
      - A disabled partition finishes a started record, then accepts, discards
        and counts whole records without a free bank, and reads ``col_free`` 1.
        It still computes the columns it holds, so it drains.
-     - ``test=rotation`` (a partition disabled in traffic, ``s_col_free``
+     - ``test=errors`` (a partition disabled in traffic, ``s_col_free``
        held high), ``test=bist`` (disable, drain, start)
    * - S4
      - After a TAP start of BIST, APB could enable a partition and write its
