@@ -213,7 +213,7 @@ module bev_col_in
     end
   end
 
-  assign receiving = in_record;
+  assign receiving = in_record & record_store;
 
   // Events, one per record at its TLAST
   always_ff @(posedge clk) begin
