@@ -48,6 +48,9 @@ module bev_col_dist
   col_beat_t port_beat;
   col_beat_t west_main;
   col_beat_t west_skid;
+  logic [5:0] port_target;
+  logic [5:0] west_main_target;
+  logic [5:0] west_skid_target;
   logic      west_main_valid;
   logic      west_skid_valid;
   logic      west_skid_valid_next;
@@ -64,7 +67,6 @@ module bev_col_dist
   logic [2:0] record_dest;
   logic [6:0] record_user;
   logic [7:0] beat_index;
-  logic [7:0] free_by_dest;
   logic       head_bad;
   logic       head_drop;
   logic       head_pass;
@@ -85,6 +87,10 @@ module bev_col_dist
   assign port_beat.last = s_col_tlast;
   assign port_beat.dest = s_col_tdest;
   assign port_beat.user = s_col_tuser;
+
+  // TDEST is decoded on the way in, so the start check is a short AND-OR.
+  // A TDEST above 5 decodes to no target.
+  assign port_target = 6'(7'b1 << s_col_tdest);
 
   assign west_accept = s_col_tvalid & s_col_tready;
   assign west_main_free = ~west_main_valid | west_take;
@@ -127,17 +133,18 @@ module bev_col_dist
 
   always_ff @(posedge west_main_clk) begin
     west_main <= west_skid_valid ? west_skid : port_beat;
+    west_main_target <= west_skid_valid ? west_skid_target : port_target;
   end
 
   always_ff @(posedge west_skid_clk) begin
     west_skid <= port_beat;
+    west_skid_target <= port_target;
   end
 
   // Routing and record checks
-  assign free_by_dest = {2'b00, free_seen};
-  assign head_bad = ~in_record & (west_main.dest > 3'd5);
+  assign head_bad = ~in_record & ~|west_main_target;
   assign head_drop = west_main_valid & (in_record ? discarding : head_bad);
-  assign head_pass = west_main_valid & ~head_drop & (in_record | free_by_dest[west_main.dest]) & stage_in_ready[0];
+  assign head_pass = west_main_valid & ~head_drop & (in_record | |(west_main_target & free_seen)) & stage_in_ready[0];
   assign west_take = head_drop | head_pass;
 
   // A record is short when TLAST comes before beat 159, and long when beat 159
