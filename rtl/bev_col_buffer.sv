@@ -239,8 +239,9 @@ module bev_col_buffer
 
   assign feat_rd_data = {feature_b_data, feature_a_data};
 
-  // A bank is never read and written in one cycle
-  assert property (@(posedge clk) disable iff (!rst_n)
+  // A bank is never read and written in one cycle. The check waits for a known
+  // reset, since the partition's reset pin is unknown for its first edges.
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !(cb_wr_en && |(role_read & ~(role_bank ^ {3{cb_wr_bank}}))));
 
 endmodule
