@@ -2,10 +2,19 @@
 include = "signoff/bev_partition.limits.toml"
 design = "designs/bev_partition.json"
 
+[vars]
+build = "build/bev_partition"
+
 [files]
-synth = "build/bev_partition/synth/bev_partition.v"
-def = "build/bev_partition/final/bev_partition.def"
-gds = "build/bev_partition/final/bev_partition.gds"
+synth = "$build/synth/bev_partition.v"
+def = "$build/final/bev_partition.def"
+gds = "$build/final/bev_partition.gds"
+
+# Macro power from the specification: every 64x256 macro can be read every
+# cycle, and the angle table is read once a column.
+[power]
+macro_mw.fakeram7_64x256 = 1.5
+macro_mw.fakeram7_128x64 = 0.1
 
 [[mode]]
 name = "func"
@@ -49,3 +58,8 @@ output_ns = [0.0, 3.0]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 5
 against = "mean"
+
+# A stuck bit in the 64x256 macro model must fail the bench's BIST run
+[[fault]]
+patch = "tests/faults/stuck_bit.patch"
+fails = "bench"

@@ -60,3 +60,8 @@ output_ns = [0.0, 2.0]
 name = ["*"]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 5
+
+# A stuck bit in the 64x256 macro model must fail the bench's BIST run
+[[fault]]
+patch = "tests/faults/stuck_bit.patch"
+fails = "bench"
