@@ -738,8 +738,10 @@ Where requests meet
      - BIST does not start when the core leaves reset. A new rising edge of
        START is needed.
    * - ``rst_n`` while BIST runs
-     - BIST is abandoned and its status reads 0. The macros hold no valid data,
-       and the angle tables must be reloaded.
+     - BIST is abandoned and its status reads 0. The macros it has reached hold
+       no valid data. BIST tests the twelve 64x256 macros before the angle
+       table, so a reset during that first pass leaves the angle tables as they
+       were. After a reset in the second pass the tables must be reloaded.
    * - ``trst_n`` while START is high or BIST runs
      - START falls, a running BIST goes on, and no BIST is started.
    * - ``rst_n`` during a stream transfer

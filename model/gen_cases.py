@@ -215,7 +215,7 @@ def corners():
         (0, 0, (0, -1, 0x100, 1), None, "y just below 0, then exactly 0"),
         (1, 64, (0x7FFD, 0x4000, 1, 0), None, "x from 127.988 to exactly 128"),
         (2, 2, (0x7F80, 0x7F80, q88(-0.7), q88(-0.45)), None, "negative dx and dy"),
-        (3, 3, (q88(42.5), q88(21.5), 0, 0), None, "dx = dy = 0, one run of 64 bins"),
+        (3, 3, (q88(42.5), q88(21.5), 0, 0), saturation_data(rng), "dx = dy = 0, one run of 64 bins that saturates"),
         (4, 5, (q88(20), q88(100), q88(0.25), -0x4000), None, "dy = -64, a 16-bit position would wrap back onto the grid"),
         (5, 7, (q88(0.5), q88(0.5), 0x100, 0x100), ties, "rounding ties"),
         (0, 127, (0, 0x7FFF, 0x80, 0), None, "x exactly 0, y 127.996"),
@@ -225,6 +225,12 @@ def corners():
         (4, 6, (q88(10), q88(50), 8, 0), saturation_data(rng), "runs saturate and step back"),
         (5, 8, (q88(64), q88(64), q88(0.5), 0), extreme_data(rng), "zero and all-0xFF depth, -128 features"),
     ]
+
+    # Saturation of both signs in every partition, since a fault can sit in one partition alone
+    for camera in (0, 1, 2, 5):
+        step = (8, 0) if camera % 2 == 0 else (0, 8)
+        columns.append((camera, 20 + camera, (q88(12 + 17 * camera), q88(40 + 9 * camera), *step),
+                        saturation_data(rng), "runs saturate and step back"))
     for camera, column, entry, data, note in columns:
         case.entry(camera, column, *entry)
         depth, feature = data if data is not None else case.random_data()
@@ -239,11 +245,14 @@ def corners():
     assert cells[(3, 4)][:2] != [None, None] and cells[(3, 4)][4] is None and cells[(3, 4)][8] is None
     assert cells[(4, 5)][4] is None
 
-    # Saturation, and the step back that a final clip would miss
-    saturated = next(records for camera, column, records in result.columns if (camera, column) == (4, 6))
-    channels = np.array([record.channels for record in saturated])
-    assert np.all(channels[:, 0:16] == 32767) and np.all(channels[:, 32:48] == -32768)
-    assert np.all(channels[:, 16:32] == 8287) and np.all(channels[:, 48:64] == -8480)
+    # Saturation in every camera, and the step back that a final clip would miss
+    saturating = {(camera, column) for camera, column, _, data, note in columns if "saturate" in note}
+    assert {camera for camera, _ in saturating} == set(range(CAMERAS))
+    for camera, column, records in result.columns:
+        if (camera, column) in saturating:
+            channels = np.array([record.channels for record in records])
+            assert np.all(channels[:, 0:16] == 32767) and np.all(channels[:, 32:48] == -32768)
+            assert np.all(channels[:, 16:32] == 8287) and np.all(channels[:, 48:64] == -8480)
 
     # Rounding ties of both signs
     acc = ties[0] @ ties[1]
