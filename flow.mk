@@ -135,12 +135,114 @@ $(PARTITION_RESULTS)/3_place.odb: $(PARTITION_STAMPS)/place
 .PHONY: place-partition
 place-partition: $(PARTITION_RESULTS)/3_place.odb
 
+# Clock tree
+# The flow builds the tree, and our step after it hangs the SRAM clocks on
+# the tree, reads the SDC again and repairs setup and hold at both corners.
+PARTITION_ORFS_REPORTS := $(PARTITION_WORK)/reports/asap7/$(PARTITION)/base
+PARTITION_CTS_INPUTS := $(PARTITION_STAMPS)/place \
+  $(PARTITION_FLOW)/after_place.mk \
+  $(PARTITION_FLOW)/clock_prepare.tcl \
+  $(PARTITION_FLOW)/after_tree.tcl
+
+$(PARTITION_STAMPS)/cts: FORCE | $(PARTITION_RESULTS)/3_place.odb
+	$(call content_stamp,$(PARTITION_CTS_INPUTS),$(PARTITION_LAYOUT_SETTINGS))
+
+$(PARTITION_RESULTS)/4_cts.odb: $(PARTITION_STAMPS)/cts
+	$(PARTITION_RUN_ORFS) do-cts
+	@cat $(PARTITION_ORFS_REPORTS)/4_summary.rpt $(PARTITION_ORFS_REPORTS)/4_clock_latency.rpt
+
+.PHONY: cts-partition
+cts-partition: $(PARTITION_RESULTS)/4_cts.odb
+
+# Global route
+# Judged by its overflow and by the congestion picture drawn from its
+# report over the macros.
+PARTITION_MACRO_LEFS := $(filter %fakeram7_64x256.lef %fakeram7_128x64.lef,$(SYNTH_LEFS))
+
+$(PARTITION_STAMPS)/grt: FORCE | $(PARTITION_RESULTS)/4_cts.odb
+	$(call content_stamp,$(PARTITION_STAMPS)/cts $(PARTITION_FLOW)/route_layers.tcl,$(PARTITION_LAYOUT_SETTINGS))
+
+$(PARTITION_RESULTS)/5_1_grt.odb: $(PARTITION_STAMPS)/grt
+	$(PARTITION_RUN_ORFS) do-grt
+	@mkdir -p $(PARTITION_REPORTS)
+	QT_QPA_PLATFORM=offscreen klayout -zz -rd def=$(PARTITION_REPORTS)/3_place.def \
+	  -rd lefs='$(PARTITION_MACRO_LEFS)' -rd report=$(PARTITION_ORFS_REPORTS)/congestion.rpt \
+	  -rd target=$(PARTITION_REPORTS)/5_1_grt_congestion.png -r $(PARTITION_FLOW)/congestion_picture.py
+
+.PHONY: grt-partition
+grt-partition: $(PARTITION_RESULTS)/5_1_grt.odb
+
+# Detailed route and filler cells
+$(PARTITION_STAMPS)/route: FORCE | $(PARTITION_RESULTS)/5_1_grt.odb
+	$(call content_stamp,$(PARTITION_STAMPS)/grt,$(PARTITION_LAYOUT_SETTINGS))
+
+$(PARTITION_RESULTS)/5_route.odb: $(PARTITION_STAMPS)/route
+	$(PARTITION_RUN_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+.PHONY: route-partition
+route-partition: $(PARTITION_RESULTS)/5_route.odb
+
+# Final database, DEF, netlist and GDS
+# The final report step writes the DEF and netlist from the routed database,
+# and KLayout merges the GDS with the platform's layer map.
+PARTITION_FINAL := $(PARTITION_BUILD)/final
+
+$(PARTITION_STAMPS)/final: FORCE | $(PARTITION_RESULTS)/5_route.odb
+	$(call content_stamp,$(PARTITION_STAMPS)/route,$(PARTITION_LAYOUT_SETTINGS))
+
+$(PARTITION_FINAL)/$(PARTITION).def: $(PARTITION_STAMPS)/final
+	$(PARTITION_RUN_ORFS) do-finish do-gds
+	@mkdir -p $(PARTITION_FINAL)
+	cp $(PARTITION_RESULTS)/6_final.def $(PARTITION_FINAL)/$(PARTITION).def
+	cp $(PARTITION_RESULTS)/6_final.v $(PARTITION_FINAL)/$(PARTITION).v
+	cp $(PARTITION_RESULTS)/6_final.gds $(PARTITION_FINAL)/$(PARTITION).gds
+
+.PHONY: final-partition
+final-partition: $(PARTITION_FINAL)/$(PARTITION).def
+
+# Views for the top
+# A LEF and a timing view at each corner from the routed database, each view
+# written in a session that loads its corner alone, from the functional SDC
+# without its driving cells. Each session also writes the mean clock arrival
+# at the registers, by which the top's tree clocks the partition's clk pin
+# early.
+PARTITION_VIEWS := $(PARTITION_BUILD)/views
+PARTITION_VIEWS_SDC := $(PARTITION_VIEWS)/$(PARTITION).views.sdc
+PARTITION_VIEW_CORNERS := SS:slow TT:typical FF:fast
+PARTITION_TYPICAL_LIBS := $(foreach vt,$(SYNTH_VT), \
+  $(ASAP7_DIR)/lib/NLDM/asap7sc7p5t_AO_$(vt)VT_TT_nldm_211120.lib.gz \
+  $(ASAP7_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_$(vt)VT_TT_nldm_220122.lib.gz \
+  $(ASAP7_DIR)/lib/NLDM/asap7sc7p5t_OA_$(vt)VT_TT_nldm_211120.lib.gz \
+  $(ASAP7_DIR)/lib/NLDM/asap7sc7p5t_SIMPLE_$(vt)VT_TT_nldm_211120.lib.gz \
+  $(ASAP7_DIR)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)VT_TT_nldm_220123.lib) \
+  $(SYNTH_MACRO_LIBS)
+
+$(PARTITION_STAMPS)/views: FORCE | $(PARTITION_FINAL)/$(PARTITION).def
+	$(call content_stamp,$(PARTITION_STAMPS)/final $(PARTITION_FUNC_SDC) $(PARTITION_FLOW)/views.tcl,$(PARTITION_VIEW_CORNERS))
+
+$(PARTITION_VIEWS)/$(PARTITION).lef: $(PARTITION_STAMPS)/views
+	@mkdir -p $(PARTITION_VIEWS)
+	grep -v '^set_driving_cell' $(PARTITION_FUNC_SDC) > $(PARTITION_VIEWS_SDC)
+	$(foreach view,$(PARTITION_VIEW_CORNERS), \
+	  $(PARTITION_RUN_ORFS) run RUN_SCRIPT=$(abspath $(PARTITION_FLOW)/views.tcl) \
+	    CORNERS=$(word 2,$(subst :, ,$(view))) VIEWS_CORNER_NAME=$(word 1,$(subst :, ,$(view))) \
+	    TYPICAL_LIB_FILES='$(PARTITION_TYPICAL_LIBS)' \
+	    VIEWS_SDC=$(abspath $(PARTITION_VIEWS_SDC)) VIEWS_DIR=$(abspath $(PARTITION_VIEWS)) \
+	    > $(PARTITION_VIEWS)/$(word 1,$(subst :, ,$(view))).log 2>&1 \
+	    || { tail -20 $(PARTITION_VIEWS)/$(word 1,$(subst :, ,$(view))).log; exit 1; } ;)
+	cat $(foreach view,$(PARTITION_VIEW_CORNERS),$(PARTITION_VIEWS)/$(PARTITION)_$(word 1,$(subst :, ,$(view))).latency) \
+	  > $(PARTITION_VIEWS)/$(PARTITION)_clock_latency.txt
+	@cat $(PARTITION_VIEWS)/$(PARTITION)_clock_latency.txt
+
+.PHONY: views-partition
+views-partition: $(PARTITION_VIEWS)/$(PARTITION).lef
+
 # ---------------------------------------------------------------------------
-# Engine top level: synthesis, floorplan and placement
-# The six partitions are read as the partition's abstract LEF and its timing
-# view at each corner. POOL_PARTITION_LATENCY is the clock insertion delay
-# (ps, slow corner) that the views count into their arcs: none for views
-# written from the placed partition, which has no tree yet.
+# Engine top level: synthesis to the final layout
+# The six partitions are read as the routed partition's LEF and its timing
+# view at each corner. The views count the partition's clock tree into their
+# arcs, and the latency file gives its mean register arrival at each corner,
+# by which the top clocks the partition's clk pins early.
 
 POOL := bev_pool
 POOL_BUILD := build/$(POOL)
@@ -151,13 +253,17 @@ POOL_NETLIST := $(POOL_SYNTH)/$(POOL).v
 POOL_WORK := $(POOL_BUILD)/orfs
 POOL_RESULTS := $(POOL_WORK)/results/asap7/$(POOL)/base
 POOL_REPORTS := $(POOL_BUILD)/reports
+POOL_SCAN := $(POOL_BUILD)/scan
 POOL_THREADS := 6
 
-POOL_PARTITION_LEF ?= $(PARTITION_ABSTRACT)/$(PARTITION).lef
-POOL_PARTITION_SLOW ?= $(PARTITION_ABSTRACT)/$(PARTITION)_slow.lib
-POOL_PARTITION_FAST ?= $(PARTITION_ABSTRACT)/$(PARTITION)_fast.lib
-POOL_PARTITION_LATENCY ?= 0
-POOL_VIEWS := $(POOL_PARTITION_LEF) $(POOL_PARTITION_SLOW) $(POOL_PARTITION_FAST)
+POOL_PARTITION_VIEWS ?= $(PARTITION_VIEWS)
+POOL_PARTITION_LEF := $(POOL_PARTITION_VIEWS)/$(PARTITION).lef
+POOL_PARTITION_SLOW := $(POOL_PARTITION_VIEWS)/$(PARTITION)_SS.lib
+POOL_PARTITION_TYPICAL := $(POOL_PARTITION_VIEWS)/$(PARTITION)_TT.lib
+POOL_PARTITION_FAST := $(POOL_PARTITION_VIEWS)/$(PARTITION)_FF.lib
+POOL_PARTITION_LATENCY := $(POOL_PARTITION_VIEWS)/$(PARTITION)_clock_latency.txt
+POOL_VIEWS := $(POOL_PARTITION_LEF) $(POOL_PARTITION_SLOW) $(POOL_PARTITION_TYPICAL) \
+  $(POOL_PARTITION_FAST) $(POOL_PARTITION_LATENCY)
 
 POOL_RTL := \
   rtl/bev_pkg.sv \
@@ -210,11 +316,13 @@ POOL_RUN_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   WORK_HOME=$(abspath $(POOL_WORK)) \
   POOL_PARTITION_LEF=$(abspath $(POOL_PARTITION_LEF)) \
   POOL_PARTITION_SLOW=$(abspath $(POOL_PARTITION_SLOW)) \
+  POOL_PARTITION_TYPICAL=$(abspath $(POOL_PARTITION_TYPICAL)) \
   POOL_PARTITION_FAST=$(abspath $(POOL_PARTITION_FAST)) \
-  POOL_PARTITION_LATENCY=$(POOL_PARTITION_LATENCY) \
+  POOL_PARTITION_LATENCY=$(abspath $(POOL_PARTITION_LATENCY)) \
+  POOL_SCAN=$(abspath $(POOL_SCAN)) \
   DONT_USE_CELLS='$(POOL_DONT_USE)' \
   OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(POOL_THREADS)
-POOL_LAYOUT_SETTINGS = $(POOL_DONT_USE) $(PNR_EXE) $(POOL_THREADS) $(POOL_PARTITION_LATENCY)
+POOL_LAYOUT_SETTINGS = $(POOL_DONT_USE) $(PNR_EXE) $(POOL_THREADS)
 
 POOL_FLOORPLAN_INPUTS := $(POOL_FLOW)/config.mk \
   $(POOL_FLOW)/outline.tcl \
@@ -238,9 +346,10 @@ $(POOL_RESULTS)/2_floorplan.odb: $(POOL_STAMPS)/floorplan
 floorplan-pool: $(POOL_RESULTS)/2_floorplan.odb
 
 POOL_PLACE_INPUTS := $(POOL_STAMPS)/floorplan \
-  $(POOL_FLOW)/early_clock.tcl \
   $(POOL_FLOW)/repair_place.tcl \
+  $(POOL_FLOW)/after_global_place.tcl \
   $(POOL_FLOW)/strip_release.tcl \
+  $(POOL_FLOW)/scan_chains.tcl \
   $(POOL_FLOW)/report_place.tcl \
   $(POOL_FLOW)/picture.tcl
 POOL_LEFS := $(filter-out %fakeram7_64x256.lef %fakeram7_128x64.lef,$(SYNTH_LEFS)) \
@@ -250,8 +359,10 @@ $(POOL_STAMPS)/place: FORCE | $(POOL_RESULTS)/2_floorplan.odb
 	$(call content_stamp,$(POOL_PLACE_INPUTS),$(POOL_LAYOUT_SETTINGS))
 
 # The flow's placement ends with repair_design. Setup repair on the placed
-# design runs here too, since placement is judged by its timing.
+# design runs here too, since placement is judged by its timing, and writes
+# the placed database that the clock tree starts from.
 $(POOL_RESULTS)/3_place.odb: $(POOL_STAMPS)/place
+	@mkdir -p $(POOL_SCAN)
 	$(POOL_RUN_ORFS) do-place
 	@mkdir -p $(POOL_REPORTS)
 	$(POOL_RUN_ORFS) run RUN_SCRIPT=$(abspath $(POOL_FLOW)/repair_place.tcl) > $(POOL_REPORTS)/repair.log 2>&1
@@ -264,6 +375,60 @@ $(POOL_RESULTS)/3_place.odb: $(POOL_STAMPS)/place
 
 .PHONY: place-pool
 place-pool: $(POOL_RESULTS)/3_place.odb
+
+# Clock tree
+POOL_ORFS_REPORTS := $(POOL_WORK)/reports/asap7/$(POOL)/base
+POOL_CTS_INPUTS := $(POOL_STAMPS)/place \
+  $(POOL_FLOW)/clock_prepare.tcl \
+  $(POOL_FLOW)/after_tree.tcl \
+  $(POOL_SHIFT_SDC)
+
+$(POOL_STAMPS)/cts: FORCE | $(POOL_RESULTS)/3_place.odb
+	$(call content_stamp,$(POOL_CTS_INPUTS),$(POOL_LAYOUT_SETTINGS))
+
+$(POOL_RESULTS)/4_cts.odb: $(POOL_STAMPS)/cts
+	$(POOL_RUN_ORFS) do-cts
+	@cat $(POOL_ORFS_REPORTS)/4_partition_clocks.rpt $(POOL_ORFS_REPORTS)/4_summary.rpt
+
+.PHONY: cts-pool
+cts-pool: $(POOL_RESULTS)/4_cts.odb
+
+# Global route
+$(POOL_STAMPS)/grt: FORCE | $(POOL_RESULTS)/4_cts.odb
+	$(call content_stamp,$(POOL_STAMPS)/cts,$(POOL_LAYOUT_SETTINGS))
+
+$(POOL_RESULTS)/5_1_grt.odb: $(POOL_STAMPS)/grt
+	$(POOL_RUN_ORFS) do-grt
+
+.PHONY: grt-pool
+grt-pool: $(POOL_RESULTS)/5_1_grt.odb
+
+# Detailed route and filler cells
+$(POOL_STAMPS)/route: FORCE | $(POOL_RESULTS)/5_1_grt.odb
+	$(call content_stamp,$(POOL_STAMPS)/grt,$(POOL_LAYOUT_SETTINGS))
+
+$(POOL_RESULTS)/5_route.odb: $(POOL_STAMPS)/route
+	$(POOL_RUN_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+.PHONY: route-pool
+route-pool: $(POOL_RESULTS)/5_route.odb
+
+# Final database, DEF, netlist and GDS
+# KLayout merges the partition's GDS into the top's.
+POOL_FINAL := $(POOL_BUILD)/final
+
+$(POOL_STAMPS)/final: FORCE | $(POOL_RESULTS)/5_route.odb
+	$(call content_stamp,$(POOL_STAMPS)/route $(PARTITION_FINAL)/$(PARTITION).gds,$(POOL_LAYOUT_SETTINGS))
+
+$(POOL_FINAL)/$(POOL).def: $(POOL_STAMPS)/final
+	$(POOL_RUN_ORFS) do-finish do-gds
+	@mkdir -p $(POOL_FINAL)
+	cp $(POOL_RESULTS)/6_final.def $(POOL_FINAL)/$(POOL).def
+	cp $(POOL_RESULTS)/6_final.v $(POOL_FINAL)/$(POOL).v
+	cp $(POOL_RESULTS)/6_final.gds $(POOL_FINAL)/$(POOL).gds
+
+.PHONY: final-pool
+final-pool: $(POOL_FINAL)/$(POOL).def
 
 # Placement picture for the documents: cell density over the floorplan.
 POOL_PICTURE := doc/images/$(POOL)_placed.png

@@ -16,3 +16,16 @@ bev_pool-place-8,placement,-49.6,-287.9,3.3,not kept,not routed,9202.1
 bev_pool-place-9,placement,-75.7,-1393.8,8.9,not kept,not routed,9391.5
 bev_pool-place-10,placement,19.5,0.0,3.3,not kept,not routed,9384.0
 bev_pool-place-11,placement,21.2,0.0,2.4,143,not routed,9635.2
+partition-place-7,placement,-15.7,-18.5,-8.2,164,not routed,7144.8
+partition-place-8,placement,-44.8,-1184.2,-8.7,119,not routed,7185.8
+partition-cts-1,clock tree,2.4,0.0,6.0,48,not routed,
+partition-cts-2,clock tree,8.7,0.0,6.1,18,not routed,
+partition-route-1,detailed route,13.0,0.0,7.1,18,4,7802.9
+partition-route-2,detailed route,15.7,0.0,4.8,23,0,7771.1
+partition-route-3,detailed route,10.6,0.0,5.1,13,0,7953.6
+partition-route-4,detailed route,,,,17,0,
+partition-route-5,detailed route,13.4,0.0,6.1,16,0,7869.4
+partition-signoff-1,timing sign-off,19.9,0.0,4.2,23,0,7771.1
+partition-signoff-2,timing sign-off,15.0,0.0,6.5,13,0,7953.6
+partition-signoff-3,timing sign-off,17.4,0.0,6.2,16,0,7869.4
+partition-signoff-4,layout sign-off,,,,16,0,7869.4

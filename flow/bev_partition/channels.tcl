@@ -15,6 +15,18 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Channel mouths
+# The read pins of both macros of a pair sit at the foot of their channel,
+# and their 512 wires fan out along the row's lower edge to the read
+# registers beneath the macros. Logic packed right under the mouth takes the
+# tracks those wires need, so a second soft blockage keeps global placement
+# out of the area below each mouth and under the macros' inner corners. A
+# partial blockage would not serve, since the detailed placer takes it for a
+# hard one.
+set dbu [$block getDbUnitsPerMicron]
+set mouth_depth 5.0
+set mouth_reach 10.0
+
 set channels 0
 foreach left $macros {
   if {[$left getOrient] ne "MY"} {
@@ -36,6 +48,10 @@ foreach left $macros {
   set blockage [odb::dbBlockage_create $block [$left_box xMax] [$left_box yMin] \
     $right_edge [$left_box yMax]]
   $blockage setSoft
+
+  set bottom [expr {[$left_box yMin] / double($dbu)}]
+  create_blockage -region [list [expr {[$left_box xMax] / double($dbu) - $mouth_reach}] \
+    [expr {$bottom - $mouth_depth}] [expr {$right_edge / double($dbu) + $mouth_reach}] $bottom] -soft
   incr channels
 }
-puts "Pin channels: $channels soft blockages"
+puts "Pin channels: $channels soft blockages in the channels and below their mouths"

@@ -42,6 +42,12 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
 
 # Placement
+# The scan chains are stitched once global placement has put the flops.
 export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL = $(PARTITION_FLOW)/scan_chains.tcl
+export SCAN_CHAINS_FILE = $(PROJECT_ROOT)/build/bev_partition/scan/chains.txt
+
+# Clock tree, routing and finish
+include $(PARTITION_FLOW)/after_place.mk

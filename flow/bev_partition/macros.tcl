@@ -53,6 +53,12 @@ proc on_track {y} {
   expr {floor($y / 0.048 + 1e-6) * 0.048}
 }
 
+# Pair spacing
+# Neighbouring pairs stand at least 72 nm apart, the M4 spacing to wide
+# metal, since each macro's obstruction covers M4 to its edge. Pairs placed
+# a few nanometres apart broke that rule at every joint.
+set pair_spacing 0.072
+
 # Column buffer
 # Three pairs along the north edge, west to east depth, features A and
 # features B, with bank 0 on the left of each pair and bank 1 on the right.
@@ -61,6 +67,7 @@ set x $core_left
 foreach role {depth feat_a feat_b} {
   set x [place_pair [macro_named "u_col_buffer*u_bank0_${role}*"] \
     [macro_named "u_col_buffer*u_bank1_${role}*"] $x $column_y]
+  set x [expr {$x + $pair_spacing}]
 }
 
 # Ray buffer
@@ -74,6 +81,7 @@ set x $core_left
 for {set group 0} {$group < 3} {incr group} {
   set x [place_pair [macro_named "u_ray_buffer*u_ray[expr {2 * $group}]*"] \
     [macro_named "u_ray_buffer*u_ray[expr {2 * $group + 1}]*"] $x $ray_y]
+  set x [expr {$x + $pair_spacing}]
 }
 
 # Angle table

@@ -36,13 +36,15 @@ foreach inst [$block getInsts] {
 
 # Core width
 # Three macro pairs fill the width. A pair is two 64x256 macros on either side
-# of a channel of 14.04 um of rows (260 sites) and two 1 um halos. Each pair
-# may lose up to a site to put its channel rows on the site grid.
+# of a channel of 14.04 um of rows (260 sites) and two 1 um halos, and pairs
+# stand 72 nm apart. Each pair may lose up to a site to put its channel rows
+# on the site grid.
 set wide [$db findMaster fakeram7_64x256]
 set macro_width [expr {[$wide getWidth] / double($dbu)}]
 set channel [expr {260 * $site_width + 2.0}]
 set pair_width [expr {2 * $macro_width + $channel}]
-set core_sites [expr {int(ceil(3 * $pair_width / $site_width)) + 3}]
+set pair_spacing 0.072
+set core_sites [expr {int(ceil((3 * $pair_width + 2 * $pair_spacing) / $site_width)) + 3}]
 set core_width [expr {$core_sites * $site_width}]
 
 # Core height
