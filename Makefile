@@ -8,7 +8,7 @@ SIGNOFF := signoff
 LEVELS := bev_partition bev_pool
 CHECK_OUT := build/checks
 
-.PHONY: ci model-check cases-check bench design-check mutants early placed-slack floorplan-check
+.PHONY: ci model-check cases-check bench design-check mutants early placed-slack floorplan-check signoff
 
 # Reference model and generated cases
 model-check:
@@ -65,7 +65,16 @@ placed-slack: place-partition place-pool
 	bash checks/placed_slack.sh bev_partition $(PARTITION_REPORTS)/place_summary.rpt
 	bash checks/placed_slack.sh bev_pool $(POOL_REPORTS)/place_summary.rpt
 
-ci: model-check cases-check design-check mutants place-partition place-pool placed-slack floorplan-check early
+ci: model-check cases-check design-check mutants place-partition place-pool placed-slack floorplan-check early \
+  views-partition
+
+# Whole sign-off of every level, partition first, then the project's own checks
+signoff: views-partition
+	$(SIGNOFF) run signoff/bev_partition.toml --out build/signoff/bev_partition
+	$(SIGNOFF) run signoff/bev_pool.toml --out build/signoff/bev_pool
+	$(MAKE) reset-xprop RESET_XPROP_DESIGN=gates
+	$(MAKE) bist-gates
+	$(MAKE) floorplan-check
 
 # Synthesis of both levels, with their cell counts
 synth: synth-partition synth-pool

@@ -487,3 +487,17 @@ $(PARTITION_ABSTRACT)/$(PARTITION).lef: $(PARTITION_STAMPS)/abstract
 abstract-partition: $(PARTITION_ABSTRACT)/$(PARTITION).lef
 
 .DEFAULT_GOAL := $(flow_default_goal)
+
+# Routed partition picture
+PARTITION_ROUTED_PICTURE := doc/images/$(PARTITION)_routed.png
+
+$(PARTITION_ROUTED_PICTURE): $(PARTITION_FINAL)/$(PARTITION).def $(PARTITION_FLOW)/picture_routed.tcl
+	@mkdir -p $(PARTITION_REPORTS) $(dir $@)
+	PICTURE_DEF=$(PARTITION_FINAL)/$(PARTITION).def PICTURE_LEFS='$(PARTITION_LEFS)' \
+	  PICTURE_PNG=$(PARTITION_REPORTS)/final.png \
+	  $(VIEW_RUN) $(PARTITION_FLOW)/picture_routed.tcl > $(PARTITION_REPORTS)/picture_routed.log 2>&1
+	QT_QPA_PLATFORM=offscreen klayout -zz -rd source=$(PARTITION_REPORTS)/final.png \
+	  -rd target=$@ -rd width=800 -r $(PARTITION_FLOW)/shrink_picture.py
+
+.PHONY: picture-routed-partition
+picture-routed-partition: $(PARTITION_ROUTED_PICTURE)
