@@ -8,7 +8,7 @@ SIGNOFF := signoff
 LEVELS := bev_partition bev_pool
 CHECK_OUT := build/checks
 
-.PHONY: ci model-check cases-check bench design-check mutants early placed-slack floorplan-check signoff
+.PHONY: ci model-check cases-check bench design-check mutants early stage-slack floorplan-check signoff
 
 # Reference model and generated cases
 model-check:
@@ -60,12 +60,14 @@ early: place-partition place-pool
 	$(SIGNOFF) run signoff/bev_partition.toml --early $(PARTITION_REPORTS)/3_place.def --out $(CHECK_OUT)/bev_partition.early
 	$(SIGNOFF) run signoff/bev_pool.toml --early $(POOL_REPORTS)/3_place.def --out $(CHECK_OUT)/bev_pool.early
 
-# Placed setup and hold, against the open items
-placed-slack: place-partition place-pool
-	bash checks/placed_slack.sh bev_partition $(PARTITION_REPORTS)/place_summary.rpt
-	bash checks/placed_slack.sh bev_pool $(POOL_REPORTS)/place_summary.rpt
+# Setup and hold against the open items: the partition as routed, the top as placed
+PARTITION_FINAL_REPORT := $(PARTITION_WORK)/logs/asap7/$(PARTITION)/base/6_report.json
 
-ci: model-check cases-check design-check mutants place-partition place-pool placed-slack floorplan-check early \
+stage-slack: views-partition place-pool
+	bash checks/stage_slack.sh bev_partition routed $(PARTITION_FINAL_REPORT)
+	bash checks/stage_slack.sh bev_pool placed $(POOL_REPORTS)/place_summary.rpt
+
+ci: model-check cases-check design-check mutants place-partition place-pool stage-slack floorplan-check early \
   views-partition
 
 # Whole sign-off of every level, partition first, then the project's own checks

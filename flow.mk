@@ -381,7 +381,7 @@ POOL_ORFS_REPORTS := $(POOL_WORK)/reports/asap7/$(POOL)/base
 POOL_CTS_INPUTS := $(POOL_STAMPS)/place \
   $(POOL_FLOW)/clock_prepare.tcl \
   $(POOL_FLOW)/after_tree.tcl \
-  $(POOL_SHIFT_SDC)
+  $(POOL_FLOW)/scan_reorder.tcl
 
 $(POOL_STAMPS)/cts: FORCE | $(POOL_RESULTS)/3_place.odb
 	$(call content_stamp,$(POOL_CTS_INPUTS),$(POOL_LAYOUT_SETTINGS))
@@ -395,7 +395,7 @@ cts-pool: $(POOL_RESULTS)/4_cts.odb
 
 # Global route
 $(POOL_STAMPS)/grt: FORCE | $(POOL_RESULTS)/4_cts.odb
-	$(call content_stamp,$(POOL_STAMPS)/cts,$(POOL_LAYOUT_SETTINGS))
+	$(call content_stamp,$(POOL_STAMPS)/cts $(POOL_FLOW)/clock_balance_routed.tcl,$(POOL_LAYOUT_SETTINGS))
 
 $(POOL_RESULTS)/5_1_grt.odb: $(POOL_STAMPS)/grt
 	$(POOL_RUN_ORFS) do-grt
@@ -429,6 +429,30 @@ $(POOL_FINAL)/$(POOL).def: $(POOL_STAMPS)/final
 
 .PHONY: final-pool
 final-pool: $(POOL_FINAL)/$(POOL).def
+
+# Shift clock offsets
+# The spread of shift clock arrival over every register of the three groups,
+# partition registers included, at SS and FF and then at TT, from the
+# database of the stage that POOL_OFFSETS_STAGE names.
+POOL_OFFSETS_STAGE ?= 4_cts
+POOL_OFFSETS := $(POOL_REPORTS)/clock_offsets_$(POOL_OFFSETS_STAGE).rpt
+POOL_TYPICAL_LIBS := $(filter-out %fakeram7_64x256.lib %fakeram7_128x64.lib,$(PARTITION_TYPICAL_LIBS)) \
+  $(abspath $(POOL_PARTITION_TYPICAL))
+POOL_OFFSETS_RUN = $(POOL_RUN_ORFS) run RUN_SCRIPT=$(abspath $(POOL_FLOW)/clock_spread.tcl) \
+  SPREAD_DATABASE=$(POOL_OFFSETS_STAGE).odb \
+  POOL_SHIFT_SDC_FILE=$(abspath $(POOL_SHIFT_SDC))
+
+$(POOL_OFFSETS): $(POOL_RESULTS)/$(POOL_OFFSETS_STAGE).odb $(POOL_FLOW)/clock_spread.tcl $(POOL_SHIFT_SDC)
+	@mkdir -p $(POOL_REPORTS)
+	$(POOL_OFFSETS_RUN) SPREAD_REPORT=$(abspath $@).slow_fast > $(POOL_REPORTS)/offsets.log 2>&1
+	$(POOL_OFFSETS_RUN) SPREAD_REPORT=$(abspath $@).typical CORNERS=typical \
+	  TYPICAL_LIB_FILES='$(POOL_TYPICAL_LIBS)' >> $(POOL_REPORTS)/offsets.log 2>&1
+	cat $@.slow_fast $@.typical > $@
+	rm $@.slow_fast $@.typical
+	@cat $@
+
+.PHONY: offsets-pool
+offsets-pool: $(POOL_OFFSETS)
 
 # Placement picture for the documents: cell density over the floorplan.
 POOL_PICTURE := doc/images/$(POOL)_placed.png

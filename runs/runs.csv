@@ -29,3 +29,22 @@ partition-signoff-1,timing sign-off,19.9,0.0,4.2,23,0,7771.1
 partition-signoff-2,timing sign-off,15.0,0.0,6.5,13,0,7953.6
 partition-signoff-3,timing sign-off,17.4,0.0,6.2,16,0,7869.4
 partition-signoff-4,layout sign-off,,,,16,0,7869.4
+bev_pool-place-12,placement,-151.3,-2587.3,0.6,1126,not routed,9367.8
+bev_pool-place-13,placement,-151.5,-1224.6,0.5,7178,not routed,9404.3
+bev_pool-cts-1,clock tree,-202.3,-9982.5,-393.9,not kept,not routed,not kept
+bev_pool-cts-2,clock tree,-164.3,-12713.9,-71.4,not kept,not routed,not kept
+bev_pool-grt-1,global route,-142.3,-16599.9,not kept,678,not routed,12323
+bev_pool-cts-3,clock tree,-225.5,-19418.6,5.3,not kept,not routed,9741
+bev_pool-grt-2,global route,-145.5,-65900.1,5.2,7759,not routed,11729
+bev_pool-cts-4,clock tree,-211.7,-12372.3,6.5,not kept,not routed,9627
+bev_pool-grt-3,global route,-144.1,-38903.8,-4.0,3873,not routed,11589
+bev_pool-grt-4,global route,-178.4,-39546.3,-100.6,7815,not routed,11530
+bev_pool-place-14,placement,-181.9,-6202.2,0.6,7,not routed,9590.1
+bev_pool-cts-5,clock tree,-177.4,-13581.9,6.3,not kept,not routed,9826
+bev_pool-grt-5,global route,-116.3,-8071.2,5.9,40,not routed,10623
+bev_pool-place-15,placement,-174.4,-2698.0,1.2,14,not routed,9573.0
+bev_pool-cts-6,clock tree,-204.8,-12087.7,6.5,not kept,not routed,9825
+bev_pool-grt-6,global route,-176.7,-7877.3,7.9,42,not routed,10898
+partition-signoff-full-1,whole sign-off,19.9,0.0,4.2,23,0,7771.1
+partition-signoff-full-2,whole sign-off,17.4,0.0,6.2,16,0,7869.4
+partition-signoff-full-3,whole sign-off,,,-0.9,,0,

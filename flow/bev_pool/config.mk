@@ -7,11 +7,15 @@ POOL_FLOW := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 PROJECT_ROOT := $(abspath $(POOL_FLOW)/../..)
 
 # Partition views
-# The six partitions are one hardened block, read as its abstract LEF and a
-# timing view for each corner.
-export POOL_PARTITION_LEF ?= $(PROJECT_ROOT)/build/bev_partition/abstract/bev_partition.lef
-export POOL_PARTITION_SLOW ?= $(PROJECT_ROOT)/build/bev_partition/abstract/bev_partition_slow.lib
-export POOL_PARTITION_FAST ?= $(PROJECT_ROOT)/build/bev_partition/abstract/bev_partition_fast.lib
+# The six partitions are one hardened block, read as the routed partition's
+# LEF and its timing view for each corner. The latency file gives the mean
+# clock arrival at its registers at each corner.
+PARTITION_VIEWS := $(PROJECT_ROOT)/build/bev_partition/views
+export POOL_PARTITION_LEF ?= $(PARTITION_VIEWS)/bev_partition.lef
+export POOL_PARTITION_SLOW ?= $(PARTITION_VIEWS)/bev_partition_SS.lib
+export POOL_PARTITION_TYPICAL ?= $(PARTITION_VIEWS)/bev_partition_TT.lib
+export POOL_PARTITION_FAST ?= $(PARTITION_VIEWS)/bev_partition_FF.lib
+export POOL_PARTITION_LATENCY ?= $(PARTITION_VIEWS)/bev_partition_clock_latency.txt
 
 # Netlist and constraints
 # The flow takes the synthesized netlist as it stands. Its SDC is the
@@ -49,22 +53,47 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
 # Placement
-# Until the tree is built, the partitions' clk pins take an ideal latency of
-# minus the insertion delay (ps, slow corner) that the partition's views count
-# into their arcs.
+# Until the tree is built the partitions' clk pins stand early by the clock
+# tree figure of the partition's view (its clock tree path arcs), which the
+# timer takes off an ideal clock at the pin.
 export POOL_FLOW
-export POOL_PARTITION_LATENCY ?= 0
-export PRE_GLOBAL_PLACE_TCL = $(POOL_FLOW)/early_clock.tcl
-export PRE_RESIZE_TCL = $(POOL_FLOW)/early_clock.tcl
-export PRE_DETAIL_PLACE_TCL = $(POOL_FLOW)/early_clock.tcl
 
 # Global placement leaves the netlist alone, and the strip regions are
 # released after it, so that repair puts its buffers on the wires they serve
-# instead of in the rows outside the regions.
+# instead of in the rows outside the regions. The scan segments are stitched
+# then too, once the flops have their places.
 export GPL_KEEP_OVERFLOW = 0
-export POST_GLOBAL_PLACE_TCL = $(POOL_FLOW)/strip_release.tcl
+export POST_GLOBAL_PLACE_TCL = $(POOL_FLOW)/after_global_place.tcl
+export POOL_SCAN ?= $(PROJECT_ROOT)/build/bev_pool/scan
 # The merge regions are over half full, so the target density stands above
 # that.
 export PLACE_DENSITY = 0.70
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
+
+# Setup repair after placement aims 50 ps past the target. The merge
+# stages' FIFO read muxes spread over their regions and read about 70 ps
+# worse on global routes than on the placement's estimate.
+export POOL_PLACE_SETUP_MARGIN = 50
+
+# Clock tree
+# BUFx12 trees on the top's registers. The partitions' clk pins leave the
+# net for the tree, and the step after it drives each from its group's mux
+# with the lead of the partition's mean register arrival, reorders the scan
+# segments by clock leaf and repairs, once the SDC has measured the tree.
+export PRE_CTS_TCL = $(POOL_FLOW)/clock_prepare.tcl
+export CTS_ARGS = -buf_list BUFx12_ASAP7_75t_L -root_buf BUFx12_ASAP7_75t_L -max_skew 25 -max_slew 70 -no_gate_clones
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(POOL_FLOW)/after_tree.tcl
+export HOLD_SLACK_MARGIN = 5
+
+# Global route
+# A first global route prices the clock wires, and the partitions' and
+# pclk's pins are set again on it before the flow's own route and repair.
+export PRE_GLOBAL_ROUTE_TCL = $(POOL_FLOW)/clock_balance_routed.tcl
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 100 -verbose
+
+# Finish
+# The partition's GDS is merged in from its own flow.
+export GDS_ALLOW_EMPTY = fakeram7_.*
+export ADDITIONAL_GDS = $(PROJECT_ROOT)/build/bev_partition/final/bev_partition.gds

@@ -7,7 +7,7 @@
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set channel 10.0
-set strip 30.0
+set strip 45.0
 
 set partitions {}
 foreach inst [$block getInsts] {

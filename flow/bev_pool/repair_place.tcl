@@ -5,12 +5,11 @@
 # sit on setup paths once wires are priced by their routes.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 3_place.odb 3_place.sdc
-source $::env(POOL_FLOW)/early_clock.tcl
 
 set_dont_use $::env(DONT_USE_CELLS)
 estimate_parasitics -placement
-repair_timing -setup -repair_tns 100
+repair_timing -setup -setup_margin $::env(POOL_PLACE_SETUP_MARGIN) -repair_tns 100
 detailed_placement
 check_placement
 
-orfs_write_db $::env(RESULTS_DIR)/3_place_repaired.odb
+orfs_write_db $::env(RESULTS_DIR)/3_place.odb

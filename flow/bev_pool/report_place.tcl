@@ -1,8 +1,7 @@
 # Placement reports: timing, strip regions and congestion
 
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 3_place_repaired.odb 3_place.sdc
-source $::env(POOL_FLOW)/early_clock.tcl
+load_design 3_place.odb 3_place.sdc
 estimate_parasitics -placement
 
 set reports $::env(POOL_REPORTS)

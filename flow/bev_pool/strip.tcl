@@ -54,7 +54,7 @@ proc pin_span {inst pattern} {
 set row [expr {int(0.27 * $dbu)}]
 set lane_bottom [expr {[$core yMin] + 6 * $row}]
 set lane_top [expr {[[[partition u_part0] getBBox] yMin] - $dbu - 20 * $row}]
-set lane_split [expr {$lane_bottom + 72 * $row}]
+set lane_split [expr {$lane_bottom + (($lane_top - $lane_bottom) * 2 / 3) / $row * $row}]
 set lane_left [expr {[$core xMin] + 15 * $dbu}]
 set lane_right [expr {[$core xMax] - 15 * $dbu}]
 
