@@ -139,14 +139,15 @@ if {$level eq "bev_partition"} {
 }
 
 # Scan flops
-# Every flop but the synchronizers' is a scan flop once the floorplan has swapped them.
+# Every flop is a scan flop once the floorplan has swapped them, but for the
+# TAP's and the reset synchronizers', which stay off the chains.
 set plain {}
 set scan 0
 foreach inst [$block getInsts] {
   set cell [[$inst getMaster] getName]
   if {[string match SDF* $cell]} {
     incr scan
-  } elseif {[regexp {^(DFF|ASYNC_DFF)} $cell] && ![string match *u_sync* [$inst getName]] && ![string match *_sync* [$inst getName]]} {
+  } elseif {[regexp {^(DFF|ASYNC_DFF)} $cell] && ![regexp {^u_tap\.|\.u_(rst|preset)_sync\.} [$inst getName]]} {
     lappend plain [$inst getName]
   }
 }

@@ -392,7 +392,9 @@ middle.
 
 With a little margin at the edges the top is about 800 x 420 um, and the
 partitions' lower left corners lie near x = 10, 272 and 534 um and y = 40 and
-228 um.
+228 um. The routed partition came out 163 um high rather than 178, and the
+strip was raised to 45 um once placement showed 1,126 tracks of overflow in a
+30 um strip (run bev_pool-place-16), so the top's layout is 796.6 x 399.1 um.
 
 The column pins (275) are on the west edge and the record pins (276) on the east
 edge, both at strip height. On M4 a 30 um edge has 625 tracks, so one pin every

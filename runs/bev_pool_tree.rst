@@ -1,5 +1,5 @@
-Engine top on the routed partition, scan segments, clock tree and strip (bev_pool-place-12 to -grt-6)
-====================================================================================================
+Engine top on the routed partition, scan segments, clock tree and strip (bev_pool-place-12 to -grt-7)
+=====================================================================================================
 
 From bev_pool-place-12 the top reads the routed partition's LEF and its
 timing views at SS, TT and FF, whose arcs count the partition's clock tree
@@ -13,7 +13,7 @@ Scan segments are stitched after global placement: sixteen stripes of 1,086
 or 1,087 flops, segment j from ``u_part0/scan_out[j]`` and 8 + j from
 ``u_part3/scan_out[j]``, and a scan enable tree of 165 leaf, 20 branch and one
 root buffer. Placement misses by 151.3 ps at the east record port, where the
-legalizer put the last buffers of ``m_rec_tdata`` up the east channel
+last buffers of ``m_rec_tdata`` stand 170 um up the east channel
 (``load_slew117703`` at 793.3, 203.6 um, 111 ps of wire)::
 
   u_rec_merge.gen_stage[2].main[249]/QN       45.0
@@ -116,6 +116,24 @@ Overflow (tracks)          14        n/a       97, then 42
 Top registers (SS, ps)     ideal     633.4     667.4
 =========================  ========  ========  ========
 
+The partition was written once more (mean register arrival 244.5, 185.1 and
+151.3 ps), and bev_pool-place-16 to -grt-7 are the build as it stands. Hold
+repair on global routes found one endpoint, and setup misses at a handful:
+merge stage 2's clock gate enable by 100.9 ps, whose gate the tree reaches
+about 200 ps before its registers, and a few bits of ``u_regs``'s response.
+
+=========================  ========  ========  ========
+Figure                     place-16  cts-7     grt-7
+=========================  ========  ========  ========
+Setup WNS (SS, ps)         -154.2    -210.3    -100.9
+Setup TNS (SS, ns)         -8.0      -12.1     -0.25
+Hold after repair (ps)     +0.6      +4.1      +5.8
+Hold buffers added         0         2,614     1,563
+Overflow (tracks)          5         n/a       95, then 65
+Top registers (SS, ps)     ideal     662.9     696.6
+Partition pins (SS, ps)    ideal     418 aim   441 to 464, aim 452
+=========================  ========  ========  ========
+
 Shift clock arrival over all registers of the three groups (partition
 registers by their view, SDC derates, both edges; ``make -f flow.mk
 offsets-pool``), against 200 ps:
@@ -127,6 +145,7 @@ cts-2, estimate     244.7     141.3     124.1
 cts-5, estimate     218.4     195.6     190.2
 grt-5, routes       257.3     205.4     175.4
 grt-6, routes       276.7     220.6     183.4
+grt-7, routes       242.9     166.6     145.4
 ==================  ========  ========  ========
 
 Group 0 spreads most (559.5 to 760.5 ps for its rising edges at SS on
@@ -138,7 +157,7 @@ mux (-164.3 ps from ``u_part3``, 430 ps of view arc and 300 ps of wire and
 mux), and the merge stages' FIFO read mux into ``main``.
 
 Unchecked and open: no run reached detailed routing, since setup on global
-routes still misses by 116 ps, so there is no router DRC count, fill, final
+routes still misses by 101 ps, so there is no router DRC count, fill, final
 DEF, GDS or sign-off timing. The top's tree is 420 to 500 ps before any delay
 of ours, and the shift spread at SS and TT is over the limit. The buffers of
 the east record port that land in the east channel are not understood. The

@@ -48,3 +48,6 @@ bev_pool-grt-6,global route,-176.7,-7877.3,7.9,42,not routed,10898
 partition-signoff-full-1,whole sign-off,19.9,0.0,4.2,23,0,7771.1
 partition-signoff-full-2,whole sign-off,17.4,0.0,6.2,16,0,7869.4
 partition-signoff-full-3,whole sign-off,,,-0.9,,0,
+bev_pool-place-16,placement,-154.2,-8012.6,0.6,5,not routed,9558.7
+bev_pool-cts-7,clock tree,-210.3,-12107.8,4.1,not kept,not routed,9797
+bev_pool-grt-7,global route,-100.9,-253.5,5.8,65,not routed,10370
