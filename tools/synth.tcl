@@ -29,7 +29,8 @@ read_sdc -read_dir $::env(SYNTH_SDC_DIR) $::env(SYNTH_SDC)
 # Instantiated clock gates stay as written.
 set_dont_touch [get_cells -hierarchical -filter "ref_name =~ ICG*"]
 
-synthesize -effort $::env(SYNTH_EFFORT)
+# The inner stages guide the equivalence checker and leave the netlist as it is.
+synthesize -effort $::env(SYNTH_EFFORT) -stages $out/stages
 
 # Results
 write_netlist $out/$top.v

@@ -21,6 +21,13 @@ ORFS_TOOL_ARGS = OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(PNR_THREADS)
 # Pictures come from OpenROAD itself, which draws and reads the router's DEF.
 VIEW_RUN = QT_QPA_PLATFORM=offscreen openroad -threads 1 -no_init -no_splash -exit
 
-# Simulation and equivalence
+# Simulation
 SIM_RUN = poppy sim --threads $(SIM_THREADS)
-EQUIV_RUN = eqcheck --threads $(EQUIV_THREADS)
+
+# Equivalence
+# The checker refuses --threads beside a job file, so the script puts the
+# thread count and budgets into the job, and reads the rest from EQUIV_*.
+EQUIV_BUDGET_S := 1800
+EQUIV_MEMORY_GB := 9
+EQUIV_RUN = EQUIV_THREADS=$(EQUIV_THREADS) EQUIV_BUDGET_S=$(EQUIV_BUDGET_S) \
+  EQUIV_MEMORY_GB=$(EQUIV_MEMORY_GB) bash tools/equiv.sh
