@@ -2,6 +2,7 @@
 
 set block [ord::get_db_block]
 set reports $::env(REPORTS_DIR)
+source $::env(POOL_FLOW)/clock_delay.tcl
 
 # Constraints after the tree
 # Port budgets count from the registers' mean clock arrival, which the SDC
@@ -24,14 +25,13 @@ proc pin_arrival {pin scene} {
 # the top's. The pin is driven from its group's clock mux by a buffer there,
 # with repeaters on the long wire. Where the farthest pin cannot come that
 # early, buffers at the root of the top's tree hold its registers back, and
-# the nearer pins are then held back to their place by buffers in front of
-# them, each to within 10 ps.
+# the nearer pins are then held back to their place by delay pairs in front
+# of them, each to within 10 ps.
 set latency_file [open $::env(POOL_PARTITION_LATENCY)]
 set partition_latency [dict create {*}[read $latency_file]]
 close $latency_file
 set lead [dict get $partition_latency SS]
 set dbu [$block getDbUnitsPerMicron]
-set delay_buffer BUFx4_ASAP7_75t_L
 set driver_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
 
 proc corner_of {box} {
@@ -40,12 +40,7 @@ proc corner_of {box} {
 }
 
 set root_net [[[$block findInst u_group0_mux.u_mux] findITerm Y] getNet]
-set top_loads {}
-foreach iterm [$root_net getITerms] {
-  if {[$iterm isInputSignal]} {
-    lappend top_loads [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
-  }
-}
+set top_loads [net_loads $root_net]
 
 for {set camera 0} {$camera < 6} {incr camera} {
   set group [expr {$camera % 3}]
@@ -74,14 +69,13 @@ set top_before [mean_clock_arrival clk slow]
 set added 0
 while {[mean_clock_arrival clk slow] - $lead < $latest - 5.0 && $added < 20} {
   set root_location [corner_of [[$block findInst u_group0_mux.u_mux] getBBox]]
-  insert_buffer -buffer_cell $delay_buffer -load_pins [get_pins $top_loads] -load_pins_on_diff_nets \
-    -location $root_location -buffer_name top_clock_delay -net_name top_clock_delay_net
+  insert_delay_pair $top_loads $root_location top_clock_delay
   estimate_parasitics -placement
   incr added
 }
 set top_arrival [mean_clock_arrival clk slow]
 set target [expr {$top_arrival - $lead}]
-puts $clock_report [format "top registers: mean clk arrival %.1f ps before, %.1f ps after %d root buffers (slow)" \
+puts $clock_report [format "top registers: mean clk arrival %.1f ps before, %.1f ps after %d root delay pairs (slow)" \
   $top_before $top_arrival $added]
 puts $clock_report [format "partition pins: latest %.1f ps as driven, aim at %.1f ps" $latest $target]
 for {set camera 0} {$camera < 6} {incr camera} {
@@ -90,12 +84,12 @@ for {set camera 0} {$camera < 6} {incr camera} {
   set added 0
   while {[pin_arrival $pin slow] < $target - 10.0 && $added < 20} {
     lassign [corner_of [[[$block findInst u_part$camera] findITerm clk] getBBox]] x y
-    insert_buffer -buffer_cell $delay_buffer -load_pins [get_pins $pin] -location [list $x [expr {$y - 4.0}]] \
-      -buffer_name partition_clock_delay_$camera -net_name partition_clock_delay_net_$camera
+    insert_delay_pair [list [[$block findInst u_part$camera] findITerm clk]] [list $x [expr {$y - 4.0}]] \
+      partition_clock_delay_$camera
     estimate_parasitics -placement
     incr added
   }
-  puts $clock_report [format "%s: %.1f ps before, %.1f ps after %d buffers (slow); %.1f ps (fast)" \
+  puts $clock_report [format "%s: %.1f ps before, %.1f ps after %d delay pairs (slow); %.1f ps (fast)" \
     $pin $before [pin_arrival $pin slow] $added [pin_arrival $pin fast]]
 }
 
@@ -109,12 +103,11 @@ set mux_at [corner_of [[$block findInst u_pclk_mux.u_mux] getBBox]]
 set before [mean_clock_arrival pclk slow]
 set added 0
 while {[mean_clock_arrival pclk slow] < $top_arrival - 10.0 && $added < 40} {
-  insert_buffer -buffer_cell $delay_buffer -net [get_nets [$mux_output getName]] -location $mux_at \
-    -buffer_name pclk_delay -net_name pclk_delay_net
+  insert_delay_pair [net_loads $mux_output] $mux_at pclk_delay
   estimate_parasitics -placement
   incr added
 }
-puts $clock_report [format "pclk registers: %.1f ps before, %.1f ps after %d buffers (slow); %.1f ps (fast)" \
+puts $clock_report [format "pclk registers: %.1f ps before, %.1f ps after %d delay pairs (slow); %.1f ps (fast)" \
   $before [mean_clock_arrival pclk slow] $added [mean_clock_arrival pclk fast]]
 puts $clock_report [format "clk registers: %.1f ps (fast)" [mean_clock_arrival clk fast]]
 close $clock_report

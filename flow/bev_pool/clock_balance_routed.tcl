@@ -8,6 +8,7 @@
 # its lead back to the partition's insertion delay, and pclk's tree back to
 # clk's. The stage's own global route then routes the result.
 set block [ord::get_db_block]
+source $::env(POOL_FLOW)/clock_delay.tcl
 set ::clock_tree_built 1
 read_sdc $::env(POOL_SDC_FILE)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
@@ -31,7 +32,7 @@ proc pin_place {inst_name pin_name} {
 set latency_file [open $::env(POOL_PARTITION_LATENCY)]
 set lead [dict get [dict create {*}[read $latency_file]] SS]
 close $latency_file
-set delay_buffer BUFx4_ASAP7_75t_L
+set pair_delay 25.0
 set report [open $::env(REPORTS_DIR)/5_partition_clocks.rpt w]
 
 for {set pass 0} {$pass < 3} {incr pass} {
@@ -45,21 +46,20 @@ for {set pass 0} {$pass < 3} {incr pass} {
   for {set camera 0} {$camera < 6} {incr camera} {
     set pin u_part$camera/clk
     set arrival [pin_arrival $pin slow]
-    set count [expr {int(($target - $arrival) / 20.0)}]
-    puts $report [format "  %s %.1f ps, %d buffers" $pin $arrival [expr {max($count, 0)}]]
+    set count [expr {int(($target - $arrival) / $pair_delay)}]
+    puts $report [format "  %s %.1f ps, %d delay pairs" $pin $arrival [expr {max($count, 0)}]]
     for {set k 0} {$k < $count} {incr k} {
-      insert_buffer -buffer_cell $delay_buffer -load_pins [get_pins $pin] -location [pin_place u_part$camera clk] \
-        -buffer_name partition_clock_delay_$camera -net_name partition_clock_delay_net_$camera
+      insert_delay_pair [list [[$block findInst u_part$camera] findITerm clk]] [pin_place u_part$camera clk] \
+        partition_clock_delay_$camera
       incr added
     }
   }
   set pclk_arrival [mean_clock_arrival pclk slow]
-  set count [expr {int(($top_arrival - $pclk_arrival) / 20.0)}]
-  puts $report [format "  pclk registers %.1f ps, %d buffers" $pclk_arrival [expr {max($count, 0)}]]
+  set count [expr {int(($top_arrival - $pclk_arrival) / $pair_delay)}]
+  puts $report [format "  pclk registers %.1f ps, %d delay pairs" $pclk_arrival [expr {max($count, 0)}]]
   set mux_output [[[$block findInst u_pclk_mux.u_mux] findITerm Y] getNet]
   for {set k 0} {$k < $count} {incr k} {
-    insert_buffer -buffer_cell $delay_buffer -net [get_nets [$mux_output getName]] \
-      -location [pin_place u_pclk_mux.u_mux Y] -buffer_name pclk_delay -net_name pclk_delay_net
+    insert_delay_pair [net_loads $mux_output] [pin_place u_pclk_mux.u_mux Y] pclk_delay
     incr added
   }
   if {$added == 0} {

@@ -65,15 +65,19 @@ set crossings_after 0
 dict for {j flops} $segments {
   set first_input [[[lindex $flops 0] findITerm SI] getNet]
 
-  # Segment end: the buffer input that leads to scan_out
-  set net [[$block findBTerm "scan_out\[$j\]"] getNet]
-  while {1} {
+  # Segment end: the pin nearest the last flop on the way to scan_out whose
+  # net serves the scan path alone. Repair may have put a buffer on the last
+  # flop's output that also feeds functional logic, and that buffer must stay
+  # with the flop.
+  set end_pin [$block findBTerm "scan_out\[$j\]"]
+  set net [$end_pin getNet]
+  while {[llength [$net getITerms]] + [llength [$net getBTerms]] == 2} {
     set driver [[$net getFirstOutput] getInst]
-    set end_pin [$driver findITerm A]
-    set net [$end_pin getNet]
-    if {[string match SDFH* [[[[$net getFirstOutput] getInst] getMaster] getName]]} {
+    if {[string match SDFH* [[$driver getMaster] getName]]} {
       break
     }
+    set end_pin [$driver findITerm A]
+    set net [$end_pin getNet]
   }
 
   # Leaves and their order
