@@ -51,3 +51,4 @@ partition-signoff-full-3,whole sign-off,,,-0.9,,0,
 bev_pool-place-16,placement,-154.2,-8012.6,0.6,5,not routed,9558.7
 bev_pool-cts-7,clock tree,-210.3,-12107.8,4.1,not kept,not routed,9797
 bev_pool-grt-7,global route,-100.9,-253.5,5.8,65,not routed,10370
+partition-ir-1,IR and timing sign-off,21.8,0.0,7.0,19,0,7890.0
