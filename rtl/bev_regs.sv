@@ -134,13 +134,45 @@ module bev_regs
   // While a start is checked or BIST runs, the angle tables and CTRL writes are closed
   assign protected_word = (word < WORD_CTRL) || ((word == WORD_CTRL) && access_write);
 
+  // Answers of the partitions
+  // Each answer is registered under its partition's column before it meets
+  // the response mux, since the wire from an upper-row partition to these
+  // registers takes most of a cycle. Requests wait for the registered
+  // answer, so the extra cycle only lengthens an access.
+  wire [5:0]       answer_valid;
+  wire [5:0][31:0] answer_rdata;
+  wire [5:0]       answer_error;
+
+  for (genvar n = 0; n < CAMERAS; n++) begin : gen_answer
+    logic        valid;
+    logic [31:0] rdata;
+    logic        error;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        valid <= 1'b0;
+      end else begin
+        valid <= cfg_rvalid[n];
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      rdata <= cfg_rdata[n];
+      error <= cfg_error[n];
+    end
+
+    assign answer_valid[n] = valid;
+    assign answer_rdata[n] = rdata;
+    assign answer_error[n] = error;
+  end
+
   // Answer of the addressed partition
   assign target_select = 6'b1 << target;
 
   always_comb begin
     target_rdata = '0;
     for (int n = 0; n < CAMERAS; n++) begin
-      target_rdata = target_rdata | (cfg_rdata[n] & {32{target_select[n]}});
+      target_rdata = target_rdata | (answer_rdata[n] & {32{target_select[n]}});
     end
   end
 
@@ -201,10 +233,10 @@ module bev_regs
           end
         end
         default: begin
-          if (|(cfg_rvalid & target_select)) begin
+          if (|(answer_valid & target_select)) begin
             response_valid <= 1'b1;
             response_rdata <= target_rdata;
-            response_error <= |(cfg_error & target_select);
+            response_error <= |(answer_error & target_select);
             access_state <= ACCESS_IDLE;
           end
         end
@@ -228,8 +260,8 @@ module bev_regs
           end
         end
         CHECK_BUSY: begin
-          check_answered <= check_answered | cfg_rvalid;
-          if (&(check_answered | cfg_rvalid)) begin
+          check_answered <= check_answered | answer_valid;
+          if (&(check_answered | answer_valid)) begin
             mbist_check_done <= 1'b1;
             check_state <= CHECK_DONE;
           end
@@ -245,10 +277,10 @@ module bev_regs
 
   for (genvar n = 0; n < CAMERAS; n++) begin : gen_check
     always_ff @(posedge clk) begin
-      if (check_state == CHECK_BUSY && cfg_rvalid[n]) begin
-        mbist_check_enabled[n] <= cfg_rdata[n][1];
-        mbist_check_drained[n] <= cfg_rdata[n][0];
-        mbist_check_error[n] <= cfg_error[n];
+      if (check_state == CHECK_BUSY && answer_valid[n]) begin
+        mbist_check_enabled[n] <= answer_rdata[n][1];
+        mbist_check_drained[n] <= answer_rdata[n][0];
+        mbist_check_error[n] <= answer_error[n];
       end
     end
   end
