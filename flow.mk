@@ -377,17 +377,25 @@ $(POOL_RESULTS)/3_place.odb: $(POOL_STAMPS)/place
 place-pool: $(POOL_RESULTS)/3_place.odb
 
 # Clock tree
+# The flow builds the tree, and our step after it drives the partitions'
+# clock pins, repairs in func and then repairs hold in shift.
 POOL_ORFS_REPORTS := $(POOL_WORK)/reports/asap7/$(POOL)/base
 POOL_CTS_INPUTS := $(POOL_STAMPS)/place \
   $(POOL_FLOW)/clock_prepare.tcl \
   $(POOL_FLOW)/after_tree.tcl \
-  $(POOL_FLOW)/scan_reorder.tcl
+  $(POOL_FLOW)/clock_delay.tcl \
+  $(POOL_FLOW)/scan_reorder.tcl \
+  $(POOL_FLOW)/shift_hold.tcl \
+  $(POOL_SHIFT_SDC)
 
 $(POOL_STAMPS)/cts: FORCE | $(POOL_RESULTS)/3_place.odb
 	$(call content_stamp,$(POOL_CTS_INPUTS),$(POOL_LAYOUT_SETTINGS))
 
 $(POOL_RESULTS)/4_cts.odb: $(POOL_STAMPS)/cts
 	$(POOL_RUN_ORFS) do-cts
+	$(POOL_RUN_ORFS) run RUN_SCRIPT=$(abspath $(POOL_FLOW)/shift_hold.tcl) \
+	  > $(POOL_ORFS_REPORTS)/4_shift_hold.log 2>&1 || { tail -20 $(POOL_ORFS_REPORTS)/4_shift_hold.log; exit 1; }
+	@grep '^worst slack' $(POOL_ORFS_REPORTS)/4_shift_hold.log
 	@cat $(POOL_ORFS_REPORTS)/4_partition_clocks.rpt $(POOL_ORFS_REPORTS)/4_summary.rpt
 
 .PHONY: cts-pool
@@ -395,7 +403,7 @@ cts-pool: $(POOL_RESULTS)/4_cts.odb
 
 # Global route
 $(POOL_STAMPS)/grt: FORCE | $(POOL_RESULTS)/4_cts.odb
-	$(call content_stamp,$(POOL_STAMPS)/cts $(POOL_FLOW)/clock_balance_routed.tcl,$(POOL_LAYOUT_SETTINGS))
+	$(call content_stamp,$(POOL_STAMPS)/cts $(POOL_FLOW)/clock_balance_routed.tcl $(POOL_FLOW)/clock_delay.tcl,$(POOL_LAYOUT_SETTINGS))
 
 $(POOL_RESULTS)/5_1_grt.odb: $(POOL_STAMPS)/grt
 	$(POOL_RUN_ORFS) do-grt
@@ -413,12 +421,13 @@ $(POOL_RESULTS)/5_route.odb: $(POOL_STAMPS)/route
 .PHONY: route-pool
 route-pool: $(POOL_RESULTS)/5_route.odb
 
-# Final database, DEF, netlist and GDS
-# KLayout merges the partition's GDS into the top's.
+# Final database, DEF, netlist, GDS and parasitics
+# KLayout merges the partition's GDS into the top's. The parasitics serve
+# flat timing of the whole engine.
 POOL_FINAL := $(POOL_BUILD)/final
 
 $(POOL_STAMPS)/final: FORCE | $(POOL_RESULTS)/5_route.odb
-	$(call content_stamp,$(POOL_STAMPS)/route $(PARTITION_FINAL)/$(PARTITION).gds,$(POOL_LAYOUT_SETTINGS))
+	$(call content_stamp,$(POOL_STAMPS)/route $(PARTITION_FINAL)/$(PARTITION).gds $(POOL_FLOW)/final_report.tcl $(POOL_FLOW)/parasitics.tcl,$(POOL_LAYOUT_SETTINGS))
 
 $(POOL_FINAL)/$(POOL).def: $(POOL_STAMPS)/final
 	$(POOL_RUN_ORFS) do-finish do-gds
@@ -426,6 +435,9 @@ $(POOL_FINAL)/$(POOL).def: $(POOL_STAMPS)/final
 	cp $(POOL_RESULTS)/6_final.def $(POOL_FINAL)/$(POOL).def
 	cp $(POOL_RESULTS)/6_final.v $(POOL_FINAL)/$(POOL).v
 	cp $(POOL_RESULTS)/6_final.gds $(POOL_FINAL)/$(POOL).gds
+	$(POOL_RUN_ORFS) run RUN_SCRIPT=$(abspath $(POOL_FLOW)/parasitics.tcl) \
+	  POOL_FINAL_DIR=$(abspath $(POOL_FINAL)) > $(POOL_FINAL)/parasitics.log 2>&1 \
+	  || { tail -20 $(POOL_FINAL)/parasitics.log; exit 1; }
 
 .PHONY: final-pool
 final-pool: $(POOL_FINAL)/$(POOL).def

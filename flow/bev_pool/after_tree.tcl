@@ -116,14 +116,6 @@ close $clock_report
 source $::env(POOL_FLOW)/scan_reorder.tcl
 detailed_placement
 
-# Scan hops
-# The SDC holds scan_en at 0, which leaves the hops along the scan segments
-# untimed, and hold repair would never see them. Shift runs them on this
-# same tree, so the rest of the flow frees the enable. The enable itself is
-# held constant in both modes at sign-off, so its own paths are left out.
-unset_case_analysis [get_ports scan_en]
-set_false_path -from [get_ports scan_en]
-
 # Tree figures before repair
 estimate_parasitics -placement
 report_clock_skew -setup -scenes slow -digits 1 > $reports/4_clock_skew.rpt

@@ -20,10 +20,12 @@ export POOL_PARTITION_LATENCY ?= $(PARTITION_VIEWS)/bev_partition_clock_latency.
 # Netlist and constraints
 # The flow takes the synthesized netlist as it stands. Its SDC is the
 # functional one, which later stages read again under a name of our own,
-# since SDC_FILE is gone by then.
+# since SDC_FILE is gone by then, together with the shift SDC as a second
+# mode for repair.
 export SYNTH_NETLIST_FILES = $(PROJECT_ROOT)/build/bev_pool/synth/bev_pool.v
 export SDC_FILE = $(PROJECT_ROOT)/constraints/bev_pool.func.sdc
 export POOL_SDC_FILE = $(SDC_FILE)
+export POOL_SHIFT_SDC_FILE = $(PROJECT_ROOT)/constraints/bev_pool.shift.sdc
 
 # Libraries
 # LVT leads, so flops, clock buffers, taps and fill are LVT.
@@ -94,6 +96,8 @@ export PRE_GLOBAL_ROUTE_TCL = $(POOL_FLOW)/clock_balance_routed.tcl
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 100 -verbose
 
 # Finish
-# The partition's GDS is merged in from its own flow.
+# The final report reads the supply mesh with resistance on M8 and M9. The
+# partition's GDS is merged in from its own flow.
+export PRE_FINAL_REPORT_TCL = $(POOL_FLOW)/final_report.tcl
 export GDS_ALLOW_EMPTY = fakeram7_.*
 export ADDITIONAL_GDS = $(PROJECT_ROOT)/build/bev_partition/final/bev_partition.gds

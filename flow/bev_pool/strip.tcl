@@ -87,11 +87,13 @@ dict set boxes control [list [list $control_left $lane_bottom $control_right $la
 # Unit patterns
 # port_enable gates both stream handshakes. It stands at the west end, since
 # s_col_tready has the smaller port budget, and m_rec_tvalid takes it from a
-# register with most of the period left.
+# register with most of the period left. The registers that take each
+# partition's configuration answer stand under its column, half way to the
+# register file.
 set members {
-  distribution1 {u_col_dist.gen_stage?1?.*}
-  distribution2 {u_col_dist.gen_stage?2?.*}
-  distribution0 {u_col_dist.* u_reset_ctrl.port_enable*}
+  distribution1 {u_col_dist.gen_stage?1?.* u_regs.gen_answer?1?.* u_regs.gen_answer?4?.*}
+  distribution2 {u_col_dist.gen_stage?2?.* u_regs.gen_answer?2?.* u_regs.gen_answer?5?.*}
+  distribution0 {u_col_dist.* u_reset_ctrl.port_enable* u_regs.gen_answer?0?.* u_regs.gen_answer?3?.*}
   merge0 {u_rec_merge.gen_stage?0?.* u_rec_merge.gen_fifo?0?.* u_rec_merge.gen_fifo?3?.*}
   merge1 {u_rec_merge.gen_stage?1?.* u_rec_merge.gen_fifo?1?.* u_rec_merge.gen_fifo?4?.*}
   merge2 {u_rec_merge.*}

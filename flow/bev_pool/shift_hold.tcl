@@ -1,0 +1,35 @@
+# Hold in shift, after the tree
+
+# The chain inputs and the scan hops between clk's and pclk's registers are
+# timed only in shift, where every group runs on its shift clock: the chain
+# inputs enter the partitions some 400 ps before their registers' clock, and
+# pclk's registers stand later than clk's nearest ones. This step reads the
+# shift SDC alone and repairs hold, and the stage's database is written again.
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(RESULTS_DIR)/4_cts.odb
+source $::env(PLATFORM_DIR)/setRC.tcl
+set ::clock_tree_built 1
+read_sdc $::env(POOL_SHIFT_SDC_FILE)
+
+# With scan_en high the scan flops take SI, and their D pins take nothing.
+# The router's timer still checks hold at D, so those checks are left out
+# here, in this repair alone, and not in the constraints.
+set scan_data_pins {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match SDFH* [[$inst getMaster] getName]]} {
+    lappend scan_data_pins [$inst getName]/D
+  }
+}
+set_false_path -hold -to [get_pins $scan_data_pins]
+
+estimate_parasitics -placement
+report_worst_slack -min -digits 1
+repair_timing -hold -hold_margin 20
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+report_worst_slack -min -digits 1
+report_worst_slack -max -digits 1
+
+write_db $::env(RESULTS_DIR)/4_cts.odb
