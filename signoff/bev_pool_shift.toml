@@ -1,0 +1,9 @@
+# Engine top level in shift: power and IR drop at shift activity
+# Every check of the top runs from its main configuration. This one takes the
+# power of the bench's shift run, in which the chains shift an alternating
+# pattern so that every flop toggles, for the shift IR check.
+include = "signoff/bev_pool.toml"
+
+[power]
+mode = "shift"
+workload = "test=shift"
