@@ -3,12 +3,15 @@
 
 include flow.mk
 include checks.mk
+include checks/targets.mk
+include checks/timing.mk
 
 SIGNOFF := signoff
 LEVELS := bev_partition bev_pool
 CHECK_OUT := build/checks
 
-.PHONY: ci model-check cases-check bench design-check mutants early stage-slack floorplan-check signoff
+.PHONY: ci model-check cases-check bench design-check mutants coverage final-sims early stage-slack route-drc flat-checks \
+  floorplan-check signoff
 
 # Reference model and generated cases
 model-check:
@@ -60,22 +63,53 @@ early: place-partition place-pool
 	$(SIGNOFF) run signoff/bev_partition.toml --early $(PARTITION_REPORTS)/3_place.def --out $(CHECK_OUT)/bev_partition.early
 	$(SIGNOFF) run signoff/bev_pool.toml --early $(POOL_REPORTS)/3_place.def --out $(CHECK_OUT)/bev_pool.early
 
-# Setup and hold against the open items: the partition as routed, the top as placed
+# Setup and hold against the open items, each level as routed
 PARTITION_FINAL_REPORT := $(PARTITION_WORK)/logs/asap7/$(PARTITION)/base/6_report.json
+POOL_FINAL_REPORT := $(POOL_WORK)/logs/asap7/$(POOL)/base/6_report.json
 
-stage-slack: views-partition place-pool
+stage-slack: views-partition final-pool
 	bash checks/stage_slack.sh bev_partition routed $(PARTITION_FINAL_REPORT)
-	bash checks/stage_slack.sh bev_pool placed $(POOL_REPORTS)/place_summary.rpt
+	bash checks/stage_slack.sh bev_pool routed $(POOL_FINAL_REPORT)
 
-ci: model-check cases-check design-check mutants place-partition place-pool stage-slack floorplan-check early \
-  views-partition
+# Violations that the detailed router left, against the open items
+route-drc: views-partition final-pool
+	bash checks/route_drc.sh bev_partition $(PARTITION_ORFS_REPORTS)/5_route_drc.rpt
+	bash checks/route_drc.sh bev_pool $(POOL_ORFS_REPORTS)/5_route_drc.rpt
+
+# Targets that sign-off does not measure, on the routed levels
+targets: views-partition final-pool
+
+# Flat timing and shift edge offsets of the routed engine, against the open items
+flat-checks: views-partition final-pool
+	@bash checks/open_item.sh flat-timing $(CHECK_OUT)/flat_timing.log '^FLAT FAIL' $(MAKE) --no-print-directory flat-timing
+	@bash checks/open_item.sh edge-offsets $(CHECK_OUT)/edge_offsets.log '^OFFSETS FAIL' $(MAKE) --no-print-directory edge-offsets
+
+# Coverage of lines and branches at both levels, from RTL freeze on
+coverage:
+	@for level in $(LEVELS); do \
+	  $(SIGNOFF) run signoff/$$level.toml --only coverage --out $(CHECK_OUT)/$$level.coverage || exit 1; \
+	done
+
+# Simulations on the final netlists
+final-sims: views-partition final-pool
+	$(MAKE) --no-print-directory scan-sim
+	$(MAKE) --no-print-directory bist-gates
+	$(MAKE) --no-print-directory reset-xprop RESET_XPROP_DESIGN=gates
+
+ci: model-check cases-check design-check mutants coverage place-partition place-pool floorplan-check early \
+  views-partition final-pool stage-slack route-drc equiv-partition equiv-pool equiv-fault targets flat-checks \
+  final-sims
 
 # Whole sign-off of every level, partition first, then the project's own checks
-signoff: views-partition
+signoff: views-partition final-pool
 	$(SIGNOFF) run signoff/bev_partition.toml --out build/signoff/bev_partition
 	$(SIGNOFF) run signoff/bev_pool.toml --out build/signoff/bev_pool
-	$(MAKE) reset-xprop RESET_XPROP_DESIGN=gates
-	$(MAKE) bist-gates
+	$(SIGNOFF) run signoff/bev_partition_shift.toml --only power,ir --out build/signoff/bev_partition_shift
+	$(SIGNOFF) run signoff/bev_pool_shift.toml --only power,ir --out build/signoff/bev_pool_shift
+	$(MAKE) final-sims
+	$(MAKE) flat-timing
+	$(MAKE) edge-offsets
+	$(MAKE) targets
 	$(MAKE) floorplan-check
 
 # Synthesis of both levels, with their cell counts

@@ -18,5 +18,5 @@ mkdir -p "$(dirname "$out")"
       echo
     done
   done
-} > "$out.tmp"
-mv "$out.tmp" "$out"
+} > "$out.$$"
+mv "$out.$$" "$out"

@@ -158,6 +158,9 @@ module reset_xprop_tb;
     end
 
   // Core clock outputs, sampled mid-cycle
+  // scan_out is left out. Once the chains are stitched it shows the last
+  // register of each chain, which in func mode is often a data register
+  // without reset.
   always @(negedge clk) begin
     if (core_armed) begin
       `CHECK_KNOWN(s_col_tready)
@@ -165,7 +168,6 @@ module reset_xprop_tb;
       `CHECK_KNOWN(m_rec_tvalid)
       `CHECK_KNOWN(m_rec_tlast)
       `CHECK_KNOWN(irq)
-      `CHECK_KNOWN(scan_out)
     end
   end
 
@@ -208,6 +210,7 @@ module reset_xprop_tb;
   // One APB read, repeated while the core side still refuses it
   task automatic apb_read_id(input string when);
     logic [31:0] data;
+    logic error;
     int waits;
     for (int attempt = 0; attempt < 20; attempt++) begin
       @(posedge pclk);
@@ -223,7 +226,9 @@ module reset_xprop_tb;
         @(posedge pclk);
         waits++;
       end while (pready !== 1'b1 && waits < APB_WAIT_LIMIT);
+      // PSLVERR belongs to the edge that ends the transfer, like PRDATA
       data = prdata;
+      error = pslverr;
       #1.0;
       psel = 1'b0;
       penable = 1'b0;
@@ -231,7 +236,7 @@ module reset_xprop_tb;
         fail($sformatf("read of the engine ID %s not ended after %0d pclk cycles", when, waits));
         return;
       end
-      if (pslverr === 1'b0) begin
+      if (error === 1'b0) begin
         $display("XPROP engine ID 0x%08h %s, at read %0d", data, when, attempt + 1);
         if (data !== ENGINE_ID_VALUE) begin
           fail($sformatf("engine ID reads 0x%08h %s", data, when));

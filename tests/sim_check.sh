@@ -6,10 +6,10 @@ title=$1
 out=$2
 shift 2
 limit=${SIM_CHECK_TIMEOUT:-1800}
+jobs=${SIM_CHECK_JOBS:-1}
 
 mkdir -p "$out"
 failed=0
-runs=0
 check_start=$(date +%s.%N)
 
 if [ $# -eq 0 ] || [ $(($# % 2)) -ne 0 ]; then
@@ -17,24 +17,42 @@ if [ $# -eq 0 ] || [ $(($# % 2)) -ne 0 ]; then
   failed=1
 fi
 
-while [ $# -ge 2 ]; do
-  name=$1
-  command=$2
-  shift 2
-  log=$out/$name.log
+# Runs, side by side up to the job count
+run() {
+  local name=$1
+  local command=$2
+  local start
   start=$(date +%s.%N)
-  timeout "$limit" bash -c "$command" > "$log" 2>&1
-  status=$?
-  seconds=$(echo "$(date +%s.%N) - $start" | bc)
-  runs=$((runs + 1))
+  rm -f "$out/$name.status"
+  timeout "$limit" bash -c "$command" > "$out/$name.log" 2>&1
+  echo "$? $(echo "$(date +%s.%N) - $start" | bc)" > "$out/$name.status"
+}
 
-  # The bench ends with its own verdict, and only a clean exit with a single PASS counts
+names=()
+while [ $# -ge 2 ]; do
+  while [ "$(jobs -rp | wc -l)" -ge "$jobs" ]; do
+    wait -n
+  done
+  names+=("$1")
+  run "$1" "$2" &
+  shift 2
+done
+wait
+
+# The bench ends with its own verdict, and only a clean exit with a single PASS counts
+for name in "${names[@]}"; do
+  log=$out/$name.log
+  status=1
+  seconds=0
+  if [ -f "$out/$name.status" ]; then
+    read -r status seconds < "$out/$name.status"
+  fi
   passes=$(grep -c '^[A-Z]* BENCH PASS$' "$log")
   fails=$(grep -c 'BENCH FAIL' "$log")
-  if [ $status -eq 0 ] && [ "$passes" -eq 1 ] && [ "$fails" -eq 0 ]; then
+  if [ "$status" -eq 0 ] && [ "$passes" -eq 1 ] && [ "$fails" -eq 0 ]; then
     printf 'pass  %-14s %7.1f s\n' "$name" "$seconds"
   else
-    if [ $status -eq 124 ]; then
+    if [ "$status" -eq 124 ]; then
       reason="timed out after $limit s"
     else
       reason="exit $status"
@@ -45,7 +63,7 @@ while [ $# -ge 2 ]; do
   fi
 done
 
-printf '%d runs, %.1f s in all\n' "$runs" "$(echo "$(date +%s.%N) - $check_start" | bc)"
+printf '%d runs, %.1f s in all\n' "${#names[@]}" "$(echo "$(date +%s.%N) - $check_start" | bc)"
 if [ $failed -eq 0 ]; then
   echo "$title PASS"
 else
