@@ -59,6 +59,12 @@ driver = "BUFx4_ASAP7_75t_L"
 load_ff = 5
 against = "mean"
 
+# Coverage exclusion, unreachable from the ports
+[[coverage.exclude]]
+module = "bev_resampler"
+text = ["default: begin"]
+reason = "state is a 3-bit code with six states, each with its own arm; the default arm only catches the two unused codes, which no input sequence reaches from reset"
+
 # A stuck bit in the 64x256 macro model must fail the bench's BIST run
 [[fault]]
 patch = "tests/faults/stuck_bit.patch"
