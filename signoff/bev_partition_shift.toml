@@ -1,9 +1,12 @@
 # Camera partition in shift: power and IR drop at shift activity
 # Every check of the partition runs from its main configuration. This one
-# takes the power of the bench's shift run, in which the chains shift an
-# alternating pattern so that every flop toggles, for the shift IR check.
+# takes the power of the bench's shift run over its second half, in which
+# the chains shift an alternating pattern so that every flop toggles on every
+# shift edge, for the shift IR check.
 include = "signoff/bev_partition.toml"
 
 [power]
 mode = "shift"
 workload = "test=shift"
+from_ns = "shift_toggle_from_ns"
+to_ns = "shift_toggle_to_ns"
