@@ -36,9 +36,23 @@ source /opt/signoff/sdc.tcl
 
 # Scan chains
 # Every chain enters in group 2 and leaves from the top's segment in group 0.
-# The tester has 40% of the shift period on each side.
-set_input_delay {*}[at_mean_arrival shift_clk2] -max 2000 [get_ports {scan_in[*]}]
-set_input_delay {*}[at_mean_arrival shift_clk2] -min 0 [get_ports {scan_in[*]}]
+# The tester has 40% of the shift period on each side. Group 2's registers
+# all lie inside u_part2 and u_part5, so where the partitions are hardened
+# blocks the top has none on shift_clk2 to take the mean of. Once the tree is
+# built the chain inputs then count from the clock at u_part2's clk pin,
+# which those registers follow by the partition's own tree, so the budget is
+# the tighter one. Timed flat, the partitions' registers are there to count
+# from.
+set chain_clock [list -clock shift_clk2]
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  if {[get_property [get_pins u_part2/clk] is_hierarchical]} {
+    set chain_clock [at_mean_arrival shift_clk2]
+  } else {
+    set chain_clock [list -clock shift_clk2 -reference_pin [get_pins u_part2/clk]]
+  }
+}
+set_input_delay {*}$chain_clock -max 2000 [get_ports {scan_in[*]}]
+set_input_delay {*}$chain_clock -min 0 [get_ports {scan_in[*]}]
 set_output_delay {*}[at_mean_arrival shift_clk0] -max 2000 [get_ports {scan_out[*]}]
 set_output_delay {*}[at_mean_arrival shift_clk0] -min 0 [get_ports {scan_out[*]}]
 

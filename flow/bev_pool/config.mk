@@ -83,8 +83,10 @@ export POOL_PLACE_SETUP_MARGIN = 50
 # net for the tree, and the step after it drives each from its group's mux
 # with the lead of the partition's mean register arrival, reorders the scan
 # segments by clock leaf and repairs, once the SDC has measured the tree.
+# A slew aim of 65 ps at SS keeps every clock pin under 60 ps at TT, where
+# 70 ps left one at 61.3 ps.
 export PRE_CTS_TCL = $(POOL_FLOW)/clock_prepare.tcl
-export CTS_ARGS = -buf_list BUFx12_ASAP7_75t_L -root_buf BUFx12_ASAP7_75t_L -max_skew 25 -max_slew 70 -no_gate_clones
+export CTS_ARGS = -buf_list BUFx12_ASAP7_75t_L -root_buf BUFx12_ASAP7_75t_L -max_skew 25 -max_slew 65 -no_gate_clones
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(POOL_FLOW)/after_tree.tcl
 export HOLD_SLACK_MARGIN = 5
