@@ -46,7 +46,9 @@ is closed until its run passes, and the run records hold the results.
      - Return-to-zero pulses 0.25 ns high at 0, 1.667 and 3.333 ns. Both edges
        count, and arrival may spread by at most 0.2 ns over all registers at
        SS, TT and FF.
-     - ``make offsets`` (planned) at three corners, ``make flat-timing`` (planned) in shift
+     - ``make edge-offsets`` at SS, TT and FF on the routed engine (run
+       edge-offsets-2: every edge pair at least 1,203.4 ps apart, spread
+       217.3 ps at SS, open), ``make flat-timing`` in shift
    * - R4
      - A top tree balanced to the partition pins clocked the partition
        registers one insertion delay late (about 280 ps at SS), which left the
@@ -55,7 +57,7 @@ is closed until its run passes, and the run records hold the results.
      - serious
      - The top clocks each partition's ``clk`` pin early by the partition's
        insertion delay, and both levels count budgets from register arrival.
-     - ``make flat-timing`` (planned), func and shift, SS and FF
+     - ``make flat-timing``, func and shift, SS and FF (run flat-timing-2)
    * - R5
      - Three columns in a row for one camera held the column stream until a
        bank freed, so every camera waited and a column took more than twice
@@ -123,7 +125,8 @@ is closed until its run passes, and the run records hold the results.
        them read the same value.
      - moderate
      - ``pclk`` passes a clock mux that selects ``shift_clk0`` in test mode.
-     - ``make scan-sim`` (planned) on the final netlists
+     - ``make scan-sim`` on the final netlists (run final-sims-1: 8 partition
+       and 16 engine chains, the APB side's flops among them)
    * - R13
      - The cell limits of 100,000 and 50,000 let a level grow past the
        110,000 synthesized cells that one sign-off run can hold.
