@@ -537,3 +537,17 @@ $(PARTITION_ROUTED_PICTURE): $(PARTITION_FINAL)/$(PARTITION).def $(PARTITION_FLO
 
 .PHONY: picture-routed-partition
 picture-routed-partition: $(PARTITION_ROUTED_PICTURE)
+
+# Routed top picture
+POOL_ROUTED_PICTURE := doc/images/$(POOL)_routed.png
+
+$(POOL_ROUTED_PICTURE): $(POOL_FINAL)/$(POOL).def $(POOL_FLOW)/picture_routed.tcl
+	@mkdir -p $(POOL_REPORTS) $(dir $@)
+	PICTURE_DEF=$(POOL_FINAL)/$(POOL).def PICTURE_LEFS='$(POOL_LEFS)' \
+	  PICTURE_PNG=$(POOL_REPORTS)/final.png \
+	  $(VIEW_RUN) $(POOL_FLOW)/picture_routed.tcl > $(POOL_REPORTS)/picture_routed.log 2>&1
+	QT_QPA_PLATFORM=offscreen klayout -zz -rd source=$(POOL_REPORTS)/final.png \
+	  -rd target=$@ -rd width=800 -r $(PARTITION_FLOW)/shrink_picture.py
+
+.PHONY: picture-routed-pool
+picture-routed-pool: $(POOL_ROUTED_PICTURE)

@@ -416,8 +416,9 @@ port, one request at a time.
 * The latency varies. It is at least two cycles, one pin flop each way, and an
   angle-table access also waits while the resampler reads the table.
 
-In this read of ``STATUS`` the partition answers as early as it can, and the top
-may show its next request from cycle 3.
+In this read of ``STATUS`` the partition answers as early as it can. The top
+registers each answer once under the partition's column before it takes it,
+so it may show its next request from cycle 4.
 
 ===== ============= ============ ============== ============= =============
 Cycle ``cfg_valid`` ``cfg_addr`` ``cfg_rvalid`` ``cfg_rdata`` ``cfg_error``
