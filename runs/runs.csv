@@ -52,3 +52,10 @@ bev_pool-place-16,placement,-154.2,-8012.6,0.6,5,not routed,9558.7
 bev_pool-cts-7,clock tree,-210.3,-12107.8,4.1,not kept,not routed,9797
 bev_pool-grt-7,global route,-100.9,-253.5,5.8,65,not routed,10370
 partition-ir-1,IR and timing sign-off,21.8,0.0,7.0,19,0,7890.0
+bev_pool-grt-8,global route,-76.7,-23400,,,not routed,
+bev_pool-grt-9,global route,-103.9,-27200,,,not routed,
+bev_pool-grt-11,global route,-124.9,-39600,,74,not routed,
+bev_pool-grt-12,global route,-79.4,-14000,,,not routed,
+bev_pool-route-1,detailed route,-100.7,-5579.2,-5.1,,0,
+bev_pool-final-4,detailed route,-88.5,-1411.0,7.8,,0,
+bev_pool-final-5,detailed route,-111.5,-1686.1,4.3,65,0,12106.7
