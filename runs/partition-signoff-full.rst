@@ -44,3 +44,35 @@ partition-signoff-full-1  +19.9 ps  +4.2 ps  0.794%       FAIL (stale netlist)
 partition-signoff-full-2  +17.4 ps  +6.2 ps  0.804%       FAIL (ir)
 partition-signoff-full-3  not read  -0.9 ps  not reached  FAIL (slack)
 ========================  ========  =======  ===========  ====================
+
+Runs on the new grid (partition-signoff-full-4 and -5)
+------------------------------------------------------
+
+With the straps at row ends beside macros (run partition-ir-1) the whole
+sign-off passed on its first run (partition-signoff-full-4, on a snapshot
+outside the project). The top's levels check reads the partition's own run
+only on files inside the project, and the bench had gained the coverage work
+since, so we ran it again on a snapshot under ``build/`` that the top's run
+shares (partition-signoff-full-5, 16 min 39 s, 8.3 GB at most)::
+
+  PASS  ir           2 of 2 items passed, 907 s
+  PASS  faults       1 of 1 items passed, 82 s
+  SIGNOFF PASS bev_partition: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, record
+
+Between the two runs a new check of the bench's shift run, that test mode
+keeps the angle tables through BIST, failed gate-level simulation: it read
+the tables after the scan shift, which scrambles every flop, and leaving test
+mode then wrote the macros before the reset had acted. The bench now reads
+the tables before the shift; scan shift leaves the macros undefined, as BIST
+does.
+
+========================  ========  =======  ==========  ==========  =============
+Run                       setup SS  hold FF  VSS drop    VDD drop    verdict
+========================  ========  =======  ==========  ==========  =============
+partition-signoff-full-4  +21.8 ps  +7.0 ps  0.396%      0.429%      PASS
+partition-signoff-full-5  +21.8 ps  +7.0 ps  0.429% max  (worst)     PASS
+========================  ========  =======  ==========  ==========  =============
+
+Power on the bench's workload is 88.2 mW, of which 67.3 mW is the macros'
+figure from the specification. Shift hold is +7.0 ps at FF and shift setup
++1.74 ns at SS.
