@@ -114,15 +114,3 @@ set ::clock_tree_built 1
 read_sdc $sdc
 set_propagated_clock [all_clocks]
 
-# In shift scan_en is high, so the scan flops take SI and their D pins take
-# nothing. The router's timer checks hold at D all the same, where sign-off's
-# timer follows the cells' own conditions and does not, so these checks are
-# left out here in shift. Flops inside the partitions count too.
-if {$mode eq "shift"} {
-  set scan_data_pins {}
-  foreach flop [get_cells -hierarchical -filter "ref_name =~ SDFH*"] {
-    lappend scan_data_pins [get_full_name $flop]/D
-  }
-  set_false_path -hold -to [get_pins $scan_data_pins]
-  note "shift: hold at D left out on [llength $scan_data_pins] scan flops"
-}
