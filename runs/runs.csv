@@ -61,3 +61,5 @@ bev_pool-final-4,detailed route,-88.5,-1411.0,7.8,,0,
 bev_pool-final-5,detailed route,-111.5,-1686.1,4.3,65,0,12106.7
 partition-signoff-full-4,whole sign-off,21.8,0.0,7.0,19,0,7890.0
 partition-signoff-full-5,whole sign-off,21.8,0.0,7.0,19,0,7890.0
+bev_pool-signoff-full-2,whole sign-off,-77.0,-3927,,,0,
+bev_pool-signoff-full-3,whole sign-off,-104.9,-2816,-141.9,65,0,12106.7

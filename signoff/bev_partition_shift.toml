@@ -7,6 +7,7 @@ include = "signoff/bev_partition.toml"
 
 [power]
 mode = "shift"
-workload = "test=shift"
+# The core clock runs at the shift period, as the mode signs it off.
+workload = "test=shift +period_ns=5"
 from_ns = "shift_toggle_from_ns"
 to_ns = "shift_toggle_to_ns"

@@ -12,9 +12,10 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 set ::clock_tree_built 1
 read_sdc $::env(POOL_SHIFT_SDC_FILE)
 
-# With scan_en high the scan flops take SI, and their D pins take nothing.
-# The router's timer still checks hold at D, so those checks are left out
-# here, in this repair alone, and not in the constraints.
+# With scan_en high the scan flops take SI, and their D pins take nothing,
+# so this repair leaves hold at D out. Sign-off times hold at D in shift all
+# the same, and the paths from clk's registers into pclk's miss there; they
+# stay open.
 set scan_data_pins {}
 foreach inst [[ord::get_db_block] getInsts] {
   if {[string match SDFH* [[$inst getMaster] getName]]} {
