@@ -70,7 +70,7 @@ does.
 Run                       setup SS  hold FF  VSS drop    VDD drop    verdict
 ========================  ========  =======  ==========  ==========  =============
 partition-signoff-full-4  +21.8 ps  +7.0 ps  0.396%      0.429%      PASS
-partition-signoff-full-5  +21.8 ps  +7.0 ps  0.429% max  (worst)     PASS
+partition-signoff-full-5  +21.8 ps  +7.0 ps  below VDD   0.429%      PASS
 ========================  ========  =======  ==========  ==========  =============
 
 Power on the bench's workload is 88.2 mW, of which 67.3 mW is the macros'
