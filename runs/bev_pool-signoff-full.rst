@@ -66,3 +66,22 @@ bev_pool-signoff-full-3     -104.9 ps   +4.1 ps    -141.9 ps     7.59%        FA
 ==========================  ==========  =========  ============  ===========  ==========
 
 (*) with no current drawn by the partitions.
+
+Shift power and IR (bev_pool-shift-ir-1 and -2, partition-shift-ir-1)
+---------------------------------------------------------------------
+
+The shift configurations take the power of the bench's shift run over its
+second half, where the chains shift an alternating pattern and every flop
+toggles on every shift edge, with the core clock at the shift period. The
+partition's (partition-shift-ir-1, ``--only power,ir``) reads 44.2 mW, of
+which 26.8 mW is the macros' fixed figure, and a drop of 0.14%. At the top a
+hardened block counts with its main run's power, the functional 88.2 mW, so
+the first top run (bev_pool-shift-ir-1) read 7.58%, as in func. With each
+partition at its shift run's 44.2 mW (``macro_mw.bev_partition`` in the
+shift configuration) the second reads::
+
+  fail drop/VDD: 3.8057 % (at most 1.6), 26.6 mV at u_part3 (136.08, 308.157)
+  fail drop/VSS: 3.1147 % (at most 1.6), 21.8 mV at u_part5 (660.528, 307.773)
+
+at 273.9 mW in all. The drop halves with the current, as a static drop
+does, so the shift case fails for the same cause as the functional one.

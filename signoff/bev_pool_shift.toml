@@ -11,3 +11,8 @@ mode = "shift"
 workload = "test=shift +period_ns=5"
 from_ns = "shift_toggle_from_ns"
 to_ns = "shift_toggle_to_ns"
+
+# Each partition counts with the power of its own shift run (partition
+# configuration in shift, 44.2 mW), since a hardened block otherwise counts
+# with its main run's functional power.
+macro_mw.bev_partition = 44.2
