@@ -733,8 +733,11 @@ Where requests meet
        still end with PSLVERR. A later one is served.
    * - ``presetn`` during an APB access
      - The access is abandoned without PREADY. If the core side had taken it,
-       it completes it, so a write may take effect. The first access after
-       ``presetn`` is served once the core side has lowered its acknowledge.
+       it completes it, so a write may take effect. After ``presetn`` rises the
+       APB side and the core side first agree through a flush that the core is
+       idle, about 3 ``pclk`` cycles at the specification's clocks, and the
+       first access waits in wait states until then. It is served with its own
+       answer at any ratio of ``clk`` to ``pclk``.
    * - ``rst_n`` while the TAP holds START high
      - BIST does not start when the core leaves reset. A new rising edge of
        START is needed.

@@ -578,9 +578,13 @@ A reset of one domain alone
    * - ``presetn``
      - The APB side is reset and an access in progress is abandoned without
        PREADY. The core side completes what it had taken, so an abandoned write
-       may have taken effect, and then waits for the request to fall. The first
-       access after ``presetn`` rises is served, with extra wait states if the
-       core side is still finishing. The core and the TAP go on undisturbed.
+       may have taken effect. ``presetn`` also raises a flush flag, which
+       crosses to the core side, and the APB side starts no access until the
+       core side has answered that it is idle and the flag has fallen again.
+       The first access after ``presetn`` rises therefore waits about 3 ``pclk``
+       cycles at the specification's clocks, and longer with a slower core
+       clock, and is always served with its own answer. The core and the TAP
+       go on undisturbed.
    * - ``trst_n``
      - The TAP goes to Test-Logic-Reset and its instruction to IDCODE, and the
        START level falls. A running BIST goes on, and a TAP reset never starts

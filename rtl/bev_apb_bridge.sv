@@ -4,7 +4,9 @@
 // ack. A core reset raises blocked, which ends every access on the pclk side
 // with PSLVERR, and the core takes no request until the pclk side's copy of
 // blocked has come back high and fallen again, so a request that ended with
-// PSLVERR is never carried out afterwards.
+// PSLVERR is never carried out afterwards. In the same way presetn raises
+// flush, and the pclk side starts no request until the core side has finished
+// what it had taken, answered with flush_done, and dropped it again.
 module bev_apb_bridge (
   // APB side
   input  logic        pclk,
@@ -47,6 +49,8 @@ module bev_apb_bridge (
   logic        req;
   logic        ack_seen;
   logic        blocked_seen;
+  logic        flush;
+  logic        flush_done_seen;
   logic [13:0] hold_addr;
   logic        hold_write;
   logic [31:0] hold_wdata;
@@ -56,6 +60,8 @@ module bev_apb_bridge (
   logic        ack;
   logic        blocked;
   logic        blocked_echo;
+  logic        flush_seen;
+  logic        flush_done;
   logic [31:0] result_rdata;
   logic        result_error;
 
@@ -67,25 +73,29 @@ module bev_apb_bridge (
   );
 
   bev_sync #(
-    .WIDTH (2)
+    .WIDTH (3)
   ) u_ack_sync (
     .clk (pclk),
-    .d   ({ack, blocked}),
-    .q   ({ack_seen, blocked_seen})
+    .d   ({flush_done, ack, blocked}),
+    .q   ({flush_done_seen, ack_seen, blocked_seen})
   );
 
   // An access starts in its access phase. One that is under way when presetn
-  // is released is therefore still answered.
+  // is released is therefore still answered, once the flush has ended.
   always_ff @(posedge pclk) begin
     if (!preset_sync_n) begin
       apb_state <= APB_IDLE;
       req <= 1'b0;
+      flush <= 1'b1;
       pready <= 1'b0;
       pslverr <= 1'b0;
       prdata <= '0;
     end else begin
       pready <= 1'b0;
       pslverr <= 1'b0;
+      if (flush_done_seen) begin
+        flush <= 1'b0;
+      end
       case (apb_state)
         APB_IDLE: begin
           if (psel && penable && !pready) begin
@@ -93,7 +103,7 @@ module bev_apb_bridge (
               pready <= 1'b1;
               pslverr <= 1'b1;
               prdata <= '0;
-            end else if (!ack_seen) begin
+            end else if (!flush && !flush_done_seen) begin
               req <= 1'b1;
               apb_state <= APB_WAIT;
             end
@@ -123,8 +133,10 @@ module bev_apb_bridge (
     end
   end
 
+  // The fields of an abandoned request stay put until the flush ends, since
+  // the core side can still take that request in the flush's first cycles.
   always_ff @(posedge pclk) begin
-    if (apb_state == APB_IDLE) begin
+    if (apb_state == APB_IDLE && !flush) begin
       hold_addr <= paddr;
       hold_write <= pwrite;
       hold_wdata <= pwdata;
@@ -133,11 +145,11 @@ module bev_apb_bridge (
 
   // Core side
   bev_sync #(
-    .WIDTH (2)
+    .WIDTH (3)
   ) u_req_sync (
     .clk (clk),
-    .d   ({req, blocked_seen}),
-    .q   ({req_seen, blocked_echo})
+    .d   ({flush, req, blocked_seen}),
+    .q   ({flush_seen, req_seen, blocked_echo})
   );
 
   always_ff @(posedge clk) begin
@@ -145,15 +157,17 @@ module bev_apb_bridge (
       core_state <= CORE_IDLE;
       ack <= 1'b0;
       blocked <= 1'b1;
+      flush_done <= 1'b0;
       access_valid <= 1'b0;
     end else begin
       access_valid <= 1'b0;
       if (blocked && blocked_echo) begin
         blocked <= 1'b0;
       end
+      flush_done <= flush_seen && core_state == CORE_IDLE;
       case (core_state)
         CORE_IDLE: begin
-          if (req_seen && !blocked && !blocked_echo) begin
+          if (req_seen && !blocked && !blocked_echo && !flush_seen) begin
             access_valid <= 1'b1;
             core_state <= CORE_BUSY;
           end
@@ -176,7 +190,7 @@ module bev_apb_bridge (
 
   // Request fields are stable under req, and the result under ack
   always_ff @(posedge clk) begin
-    if (core_state == CORE_IDLE && req_seen && !blocked && !blocked_echo) begin
+    if (core_state == CORE_IDLE && req_seen && !blocked && !blocked_echo && !flush_seen) begin
       access_addr <= hold_addr;
       access_write <= hold_write;
       access_wdata <= hold_wdata;

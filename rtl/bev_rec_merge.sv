@@ -293,45 +293,42 @@ module bev_rec_merge
       end
     end
 
-    // Output register in clock-gated slices
-    // In the port stage the load depends on m_rec_tready, which arrives late
-    // and must meet the gate's early clock. Eight gates of about 35 flops
-    // each need no tree of their own below them, so their clock comes later
-    // than that of one gate for the whole register. Its skid register loads
-    // on every move, which is harmless while the skid is empty, so that
-    // m_rec_tready stays off the skid's gate.
-    localparam int OUT_BITS = $bits(out_beat_t);
-    localparam int MAIN_SLICES = (k == STAGES - 1) ? 8 : 1;
-    localparam int SLICE_BITS = (OUT_BITS + MAIN_SLICES - 1) / MAIN_SLICES;
-
-    out_beat_t                 main_next;
-    wire [OUT_BITS-1:0]        main_bits;
-    logic                      skid_enable;
+    // Output register
+    out_beat_t main_next;
+    logic      skid_enable;
 
     assign main_next = skid_valid ? skid : beat;
-    assign main = out_beat_t'(main_bits);
-    assign skid_enable = (k == STAGES - 1) ? move : skid_load;
 
-    for (genvar slice = 0; slice < MAIN_SLICES; slice++) begin : gen_main_slice
-      localparam int LOW = slice * SLICE_BITS;
-      localparam int HIGH = ((LOW + SLICE_BITS > OUT_BITS) ? OUT_BITS : LOW + SLICE_BITS) - 1;
+    if (k == STAGES - 1) begin : gen_port_register
+      // This register loads through a multiplexer instead of a clock gate,
+      // because its load depends on m_rec_tready, which arrives 400 ps into
+      // the cycle and is too late for the gate's earlier clock. Like a gated
+      // register it also loads in reset, so the port leaves reset known.
+      always_ff @(posedge clk) begin
+        if (main_load || !rst_n) begin
+          main <= main_next;
+        end
+      end
 
-      logic              slice_clk;
-      logic [HIGH:LOW]   slice_bits;
+      // The skid register loads on every move, which is harmless while the
+      // skid is empty, so that m_rec_tready stays off the skid's gate.
+      assign skid_enable = move;
+    end else begin : gen_gated_register
+      logic main_clk;
 
       bev_clock_gate u_main_gate (
         .clk     (clk),
         .rst_n   (rst_n),
         .enable  (main_load),
         .scan_en (scan_en),
-        .gclk    (slice_clk)
+        .gclk    (main_clk)
       );
 
-      always_ff @(posedge slice_clk) begin
-        slice_bits <= main_next[HIGH:LOW];
+      always_ff @(posedge main_clk) begin
+        main <= main_next;
       end
 
-      assign main_bits[HIGH:LOW] = slice_bits;
+      assign skid_enable = skid_load;
     end
 
     bev_clock_gate u_skid_gate (
