@@ -476,17 +476,37 @@ $(POOL_PICTURE): $(POOL_RESULTS)/3_place.odb
 .PHONY: picture-pool
 picture-pool: $(POOL_PICTURE)
 
-# Bump feed points for the IR check
-# One point a strap under each bump's pad, on M9, from the placed layout.
-POOL_BUMP_SOURCES := $(POOL_REPORTS)/bump_sources.toml
+# Supply feed points and IR estimate
+# The feed points follow the grid, so they come from the floorplan, and the
+# sign-off configuration's [power] sources table is this file. The estimate
+# feeds each partition its sign-off power (88.2 mW, run partition-signoff-full-5)
+# at those points, with no top cells placed yet, which lets us judge a grid
+# before a full run. It solves with the open tools' solver, since the router's
+# own spreads a block's current over its pins and read 1.98% on the grid where
+# sign-off read 7.59% (run bev_pool-signoff-full-3).
+POOL_IR := $(POOL_REPORTS)/ir_estimate
+POOL_BUMP_SOURCES := $(POOL_IR)/bump_sources.toml
+POOL_IR_PARTITION_MW := 88.2
+IR_RUN = openroad -threads 1 -no_init -no_splash -exit
 
-$(POOL_BUMP_SOURCES): $(POOL_RESULTS)/3_place.odb $(POOL_FLOW)/bumps.tcl $(POOL_FLOW)/bump_sources.tcl
-	@mkdir -p $(POOL_REPORTS)
+$(POOL_BUMP_SOURCES): $(POOL_RESULTS)/2_floorplan.odb $(POOL_FLOW)/bumps.tcl $(POOL_FLOW)/bump_sources.tcl
+	@mkdir -p $(POOL_IR)
 	$(POOL_RUN_ORFS) run RUN_SCRIPT=$(abspath $(POOL_FLOW)/bump_sources.tcl) \
-	  POOL_LAYOUT=$(abspath $<) POOL_BUMP_SOURCES=$(abspath $@) > $(POOL_REPORTS)/bump_sources.log 2>&1
+	  POOL_LAYOUT=$(abspath $<) POOL_BUMP_SOURCES=$(abspath $@) \
+	  POOL_LAYOUT_DEF=$(abspath $(POOL_IR))/2_floorplan.def > $(POOL_IR)/bump_sources.log 2>&1
 
 .PHONY: bump-sources-pool
 bump-sources-pool: $(POOL_BUMP_SOURCES)
+
+$(POOL_IR)/VDD.voltage.csv: $(POOL_BUMP_SOURCES) $(POOL_FLOW)/ir_estimate.tcl
+	IR_LEFS='$(POOL_LEFS)' IR_DEF=$(POOL_IR)/2_floorplan.def IR_SOURCES=$(POOL_BUMP_SOURCES) \
+	  IR_OUT=$(POOL_IR) IR_VOLTS=0.7 IR_PARTITION_MW=$(POOL_IR_PARTITION_MW) PLATFORM_DIR=$(ASAP7_DIR) \
+	  $(IR_RUN) $(POOL_FLOW)/ir_estimate.tcl > $(POOL_IR)/ir_estimate.log 2>&1 \
+	  || { tail -20 $(POOL_IR)/ir_estimate.log; exit 1; }
+	@grep -E '^Net  |^Worstcase IR drop|^Percentage drop' $(POOL_IR)/ir_estimate.log
+
+.PHONY: ir-estimate-pool
+ir-estimate-pool: $(POOL_IR)/VDD.voltage.csv
 
 # Layout picture for the documents
 # Cells show only at about 4 pixels a micron, so the picture is drawn large

@@ -8,22 +8,41 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set die_width [expr {[[$block getDieArea] xMax] / double($dbu)}]
-set die_height [expr {[[$block getDieArea] yMax] / double($dbu)}]
 set core_left [expr {[[$block getCoreArea] xMin] / double($dbu)}]
-set core_bottom [expr {[[$block getCoreArea] yMin] / double($dbu)}]
-source [file join [file dirname [info script]] bumps.tcl]
 
 # Mesh under the bumps
-# M9 and M8 straps, 1.6 um wide, come in VDD and VSS pairs every 10 um, with
-# VDD 2.5 um before each bump column (or row) and VSS 2.5 um after it. A pad
-# of 16 um then covers a strap of its own net 2.5 um to one side and another
-# 7.5 um to the other. The offset counts to the first (VDD) strap's centre.
-set mesh_width 1.6
-set mesh_pitch 10.0
+# M8 and M9 carry nothing but the supply, so their straps are as wide as the
+# kit allows (2 um) at the 1 um spacing that wide metal needs: a VDD and a
+# VSS strap every 6 um, a third of each layer a net. A 16 um pad then covers
+# two or three straps of its own net.
+set mesh_width 2.0
+set mesh_pitch 6.0
 set mesh_spacing [expr {$mesh_pitch / 2.0 - $mesh_width}]
-set m9_offset [expr {fmod($bump_x0 - 2.5 - $core_left, $mesh_pitch)}]
-set m8_offset [expr {fmod($bump_y0 - 2.5 - $core_bottom, $mesh_pitch)}]
+
+# M7 straps
+# The IR check feeds each partition's current into its M6 supply pins at the
+# partition's centre line. Over the partitions M7 therefore comes in groups
+# of two pairs, VDD and VSS 0.7 um apart, at a pitch near 5 um that puts a
+# VDD strap on every partition's centre line with VSS 0.7 um to either side.
+# Over the strip and the channels one pair in two is left, since the strip's
+# signals need M7 too.
+set centres {}
+set origins {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "bev_partition"} {
+    set bounds [$inst getBBox]
+    lappend centres [expr {([$bounds xMin] + [$bounds xMax]) / 2.0 / $dbu}]
+    lappend origins [expr {[$bounds xMin] / double($dbu)}]
+  }
+}
+set centres [lsort -real -unique $centres]
+set origins [lsort -real -unique $origins]
+set column_step [expr {[lindex $centres 1] - [lindex $centres 0]}]
+set partition_centre [expr {[lindex $centres 0] - [lindex $origins 0]}]
+set m7_width 0.544
+set m7_pitch [expr {$column_step / round($column_step / 5.0)}]
+set m7_spacing [expr {0.7 - $m7_width}]
+set m7_offset [expr {fmod([lindex $centres 0] - $core_left, 2 * $m7_pitch)}]
 
 # Standard cell grid
 # Rails on M1 and M2 follow the rows of the strip and the channels, and M5
@@ -35,14 +54,13 @@ add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 
-# M7 straps run over everything in pairs every 10 um and reach both the top's
-# M6 straps and the partitions' M6 supply pins. They take about 13% of M7,
-# which leaves the rest to the signals that cross the lower row.
-add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing [expr {5.0 - 0.544}] -pitch 10.0 -offset 2.5
+# M7 pairs every 10 um reach the top's M6 straps, 11% of M7.
+add_pdn_stripe -grid top -layer M7 -width $m7_width -spacing $m7_spacing -pitch [expr {2 * $m7_pitch}] \
+  -offset $m7_offset -starts_with POWER
 add_pdn_stripe -grid top -layer M8 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch \
-  -offset $m8_offset -starts_with POWER
+  -offset [expr {$mesh_pitch / 4.0}] -starts_with POWER
 add_pdn_stripe -grid top -layer M9 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch \
-  -offset $m9_offset -starts_with POWER
+  -offset [expr {$mesh_pitch / 4.0}] -starts_with POWER
 
 # Vias
 # Cut pitches keep the via arrays above M6 within the kit's cut spacing.
@@ -54,8 +72,14 @@ add_pdn_connect -grid top -layers {M7 M8} -cut_pitch 0.078
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
 # Partitions
-# Each partition's supply pins are its M6 straps, which the M7 straps cross
-# every 5 um.
+# Each partition's supply pins are its M6 straps. Over a partition the M7
+# groups take 43% of M7, and the signals that cross the lower row need about
+# 15% (bev_pool-final-5).
 define_pdn_grid -name partitions -voltage_domains CORE -macro -cells bev_partition \
   -halo {1 1 1 1}
+add_pdn_stripe -grid partitions -layer M7 -width $m7_width -spacing $m7_spacing -pitch $m7_pitch \
+  -offset [expr {fmod($partition_centre, $m7_pitch)}] -starts_with POWER
+add_pdn_stripe -grid partitions -layer M7 -width $m7_width -spacing $m7_spacing -pitch $m7_pitch \
+  -offset [expr {fmod($partition_centre - 1.4, $m7_pitch)}] -starts_with POWER
 add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid partitions -layers {M7 M8} -cut_pitch 0.078
