@@ -383,6 +383,7 @@ POOL_ORFS_REPORTS := $(POOL_WORK)/reports/asap7/$(POOL)/base
 POOL_CTS_INPUTS := $(POOL_STAMPS)/place \
   $(POOL_FLOW)/clock_prepare.tcl \
   $(POOL_FLOW)/after_tree.tcl \
+  $(POOL_FLOW)/clock_spine.tcl \
   $(POOL_FLOW)/clock_delay.tcl \
   $(POOL_FLOW)/scan_reorder.tcl \
   $(POOL_FLOW)/shift_hold.tcl \

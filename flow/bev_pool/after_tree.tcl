@@ -11,28 +11,20 @@ set ::clock_tree_built 1
 read_sdc $::env(POOL_SDC_FILE)
 estimate_parasitics -placement
 
-proc pin_arrival {pin scene} {
-  sta::with_output_to_variable text [list report_arrival -scene $scene -digits 3 $pin]
-  if {![regexp {\(\S+ \^\) r (-?[0-9.]+):(-?[0-9.]+)} $text -> early late]} {
-    error "after_tree.tcl: no rising clock arrival at $pin"
-  }
-  expr {($early + $late) / 2.0}
-}
-
 # Partition clock pins
 # Each partition's clk pin must lead the top's registers by the partition's
 # own insertion delay at the slow corner, so that its registers line up with
-# the top's. The pin is driven from its group's clock mux by a buffer there,
-# with repeaters on the long wire. Where the farthest pin cannot come that
-# early, buffers at the root of the top's tree hold its registers back, and
-# the nearer pins are then held back to their place by delay pairs in front
-# of them, each to within 10 ps.
+# the top's. The spines bring every pin in as early as they can. The latest
+# pin then sets the top's registers, unless their own tree is later still, in
+# which case the pins are held back to it. Delay pairs in front of a pin or at
+# the root of the top's tree make up the difference, each to within half a
+# pair. Each pair is legalized before the next is priced, since pairs that
+# still overlap show no wire between them.
 set latency_file [open $::env(POOL_PARTITION_LATENCY)]
 set partition_latency [dict create {*}[read $latency_file]]
 close $latency_file
 set lead [dict get $partition_latency SS]
-set dbu [$block getDbUnitsPerMicron]
-set driver_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+set pair_delay 14.0
 
 proc corner_of {box} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
@@ -41,56 +33,57 @@ proc corner_of {box} {
 
 set root_net [[[$block findInst u_group0_mux.u_mux] findITerm Y] getNet]
 set top_loads [net_loads $root_net]
+source $::env(POOL_FLOW)/clock_spine.tcl
 
-for {set camera 0} {$camera < 6} {incr camera} {
-  set group [expr {$camera % 3}]
-  set mux [$block findInst u_group${group}_mux.u_mux]
-  set driver [odb::dbInst_create $block $driver_master partition_clock_driver_$camera]
-  set net [odb::dbNet_create $block partition_clock_net_$camera]
-  $net setSigType CLOCK
-  [$driver findITerm A] connect [[$mux findITerm Y] getNet]
-  [$driver findITerm Y] connect $net
-  [[$block findInst u_part$camera] findITerm clk] connect $net
-  lassign [corner_of [$mux getBBox]] x y
-  $driver setLocation [expr {int($x * $dbu)}] [expr {int($y * $dbu)}]
-  $driver setPlacementStatus PLACED
-}
-detailed_placement
-repair_clock_nets
-detailed_placement
+# Arrivals on global routes
+# On the long spines the placement estimate reads up to 50 ps earlier than a
+# global route, so the balance is struck on global routes.
+set tech [[ord::get_db] getTech]
+set lowest [[$tech findRoutingLayer [$block getMinRoutingLayer]] getName]
+set highest [[$tech findRoutingLayer [$block getMaxRoutingLayer]] getName]
+set_routing_layers -signal $lowest-$highest
+set routed [routed_clock_figures 3]
 estimate_parasitics -placement
+set placed [dict create top [mean_clock_arrival clk slow] pclk [mean_clock_arrival pclk slow]]
+for {set camera 0} {$camera < 6} {incr camera} {
+  dict set placed u_part$camera [pin_arrival u_part$camera/clk slow]
+}
 
-set clock_report [open $reports/4_partition_clocks.rpt w]
 set latest 0.0
 for {set camera 0} {$camera < 6} {incr camera} {
-  set latest [expr {max($latest, [pin_arrival u_part$camera/clk slow])}]
+  set latest [expr {max($latest, [dict get $routed u_part$camera])}]
 }
-set top_before [mean_clock_arrival clk slow]
+set aim [expr {max($latest, [dict get $routed top] - $lead)}]
+set clock_report [open $reports/4_partition_clocks.rpt w]
+puts $clock_report [format "global route: top registers %.1f ps, latest partition pin %.1f ps, lead %.1f ps (slow)" \
+  [dict get $routed top] $latest $lead]
+puts $clock_report [format "aim: partition pins %.1f ps, top registers %.1f ps" $aim [expr {$aim + $lead}]]
+
+# Top registers
+set wanted [expr {[dict get $placed top] + $aim + $lead - [dict get $routed top]}]
 set added 0
-while {[mean_clock_arrival clk slow] - $lead < $latest - 5.0 && $added < 20} {
-  set root_location [corner_of [[$block findInst u_group0_mux.u_mux] getBBox]]
-  insert_delay_pair $top_loads $root_location top_clock_delay
+while {[mean_clock_arrival clk slow] < $wanted - $pair_delay / 2 && $added < 20} {
+  insert_delay_pair $top_loads [corner_of [[$block findInst u_group0_mux.u_mux] getBBox]] top_clock_delay
+  detailed_placement
   estimate_parasitics -placement
   incr added
 }
-set top_arrival [mean_clock_arrival clk slow]
-set target [expr {$top_arrival - $lead}]
-puts $clock_report [format "top registers: mean clk arrival %.1f ps before, %.1f ps after %d root delay pairs (slow)" \
-  $top_before $top_arrival $added]
-puts $clock_report [format "partition pins: latest %.1f ps as driven, aim at %.1f ps" $latest $target]
+puts $clock_report [format "top registers: %.1f ps routed, %d root delay pairs" [dict get $routed top] $added]
+
+# Partition pins
 for {set camera 0} {$camera < 6} {incr camera} {
   set pin u_part$camera/clk
-  set before [pin_arrival $pin slow]
+  set wanted [expr {[dict get $placed u_part$camera] + $aim - [dict get $routed u_part$camera]}]
   set added 0
-  while {[pin_arrival $pin slow] < $target - 10.0 && $added < 20} {
+  while {[pin_arrival $pin slow] < $wanted - $pair_delay / 2 && $added < 20} {
     lassign [corner_of [[[$block findInst u_part$camera] findITerm clk] getBBox]] x y
     insert_delay_pair [list [[$block findInst u_part$camera] findITerm clk]] [list $x [expr {$y - 4.0}]] \
       partition_clock_delay_$camera
+    detailed_placement
     estimate_parasitics -placement
     incr added
   }
-  puts $clock_report [format "%s: %.1f ps before, %.1f ps after %d delay pairs (slow); %.1f ps (fast)" \
-    $pin $before [pin_arrival $pin slow] $added [pin_arrival $pin fast]]
+  puts $clock_report [format "%s: %.1f ps routed, %d delay pairs" $pin [dict get $routed u_part$camera] $added]
 }
 
 # APB side's tree
@@ -100,16 +93,25 @@ for {set camera 0} {$camera < 6} {incr camera} {
 # keep the shift clock's spread and the hold of scan hops between the two.
 set mux_output [[[$block findInst u_pclk_mux.u_mux] findITerm Y] getNet]
 set mux_at [corner_of [[$block findInst u_pclk_mux.u_mux] getBBox]]
-set before [mean_clock_arrival pclk slow]
+set wanted [expr {[dict get $placed pclk] + $aim + $lead - [dict get $routed pclk]}]
 set added 0
-while {[mean_clock_arrival pclk slow] < $top_arrival - 10.0 && $added < 40} {
+while {[mean_clock_arrival pclk slow] < $wanted - $pair_delay / 2 && $added < 40} {
   insert_delay_pair [net_loads $mux_output] $mux_at pclk_delay
+  detailed_placement
   estimate_parasitics -placement
   incr added
 }
-puts $clock_report [format "pclk registers: %.1f ps before, %.1f ps after %d delay pairs (slow); %.1f ps (fast)" \
-  $before [mean_clock_arrival pclk slow] $added [mean_clock_arrival pclk fast]]
-puts $clock_report [format "clk registers: %.1f ps (fast)" [mean_clock_arrival clk fast]]
+puts $clock_report [format "pclk registers: %.1f ps routed, %d delay pairs" [dict get $routed pclk] $added]
+
+# Leads on global routes
+set routed [routed_clock_figures 3]
+puts $clock_report [format "global route after the pairs: top registers %.1f ps, pclk registers %.1f ps (slow)" \
+  [dict get $routed top] [dict get $routed pclk]]
+for {set camera 0} {$camera < 6} {incr camera} {
+  puts $clock_report [format "  u_part%d/clk %.1f ps, lead %.1f ps" $camera [dict get $routed u_part$camera] \
+    [expr {[dict get $routed top] - [dict get $routed u_part$camera]}]]
+}
+estimate_parasitics -placement
 close $clock_report
 
 # Scan segments by clock leaf
@@ -122,6 +124,7 @@ report_clock_skew -setup -scenes slow -digits 1 > $reports/4_clock_skew.rpt
 report_clock_skew -hold -scenes fast -digits 1 >> $reports/4_clock_skew.rpt
 report_tns -digits 1
 report_wns -digits 1
+set hold_before [sta::time_sta_ui [sta::worst_slack_cmd min]]
 
 # Timing repair
 repair_timing_helper
@@ -143,5 +146,6 @@ report_checks -path_delay min -scenes fast -group_path_count 20 -digits 1 > $rep
 set summary [open $reports/4_summary.rpt w]
 puts $summary [format "setup WNS %.1f ps, TNS %.1f ps (slow corner)" \
   [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]
-puts $summary [format "hold worst slack %.1f ps (both corners)" [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+puts $summary [format "hold worst slack %.1f ps before repair, %.1f ps after (both corners)" \
+  $hold_before [sta::time_sta_ui [sta::worst_slack_cmd min]]]
 close $summary

@@ -1,4 +1,4 @@
-# Clock delay elements
+# Clock delay elements and arrivals
 
 # A buffer's falling edge is slower than its rising one (BUFx4 at SS: 29.3 ps
 # against 25.0 ps), and a chain of thirty of them delays the falling edge of
@@ -49,4 +49,37 @@ proc net_loads {net} {
     }
   }
   return $loads
+}
+
+# Mean of the early and late rising arrival at a pin
+proc pin_arrival {pin scene} {
+  sta::with_output_to_variable text [list report_arrival -scene $scene -digits 3 $pin]
+  if {![regexp {\(\S+ \^\) r (-?[0-9.]+):(-?[0-9.]+)} $text -> early late]} {
+    error "clock_delay.tcl: no rising clock arrival at $pin"
+  }
+  expr {($early + $late) / 2.0}
+}
+
+# Arrivals at SS on global routes, averaged over several routes
+# The top's registers read up to 15 ps apart from one global route to the
+# next, and delay pairs are never taken out again, so each figure is the mean
+# of a few routes.
+proc routed_clock_figures {routes} {
+  set figures [dict create top 0.0 pclk 0.0]
+  for {set camera 0} {$camera < 6} {incr camera} {
+    dict set figures u_part$camera 0.0
+  }
+  for {set route 0} {$route < $routes} {incr route} {
+    global_route -allow_congestion
+    estimate_parasitics -global_routing
+    dict for {name sum} $figures {
+      switch $name {
+        top {set value [mean_clock_arrival clk slow]}
+        pclk {set value [mean_clock_arrival pclk slow]}
+        default {set value [pin_arrival $name/clk slow]}
+      }
+      dict set figures $name [expr {$sum + $value / $routes}]
+    }
+  }
+  return $figures
 }

@@ -9,7 +9,7 @@ set_wire_rc -clock -layer M5
 # The builder would balance the six partitions by the clock tree figure of
 # their view, and put the top's registers some 550 ps down a tree to meet
 # them. Their clk pins leave the tree here, and the step after the tree
-# drives each from its group's clock mux, leading the top's registers by the
+# drives each through its group's spine, leading the top's registers by the
 # partition's own insertion delay.
 set block [ord::get_db_block]
 set detached 0
@@ -20,3 +20,4 @@ foreach inst [$block getInsts] {
   }
 }
 puts "Clock preparation: $detached partition clock pins detached"
+

@@ -79,14 +79,15 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export POOL_PLACE_SETUP_MARGIN = 50
 
 # Clock tree
-# BUFx12 trees on the top's registers. The partitions' clk pins leave the
-# net for the tree, and the step after it drives each from its group's mux
-# with the lead of the partition's mean register arrival, reorders the scan
-# segments by clock leaf and repairs, once the SDC has measured the tree.
-# A slew aim of 65 ps at SS keeps every clock pin under 60 ps at TT, where
-# 70 ps left one at 61.3 ps.
+# BUFx12 to BUFx24 trees on the top's registers. The partitions' clk pins
+# leave the net for the tree, and the step after it drives each from its
+# group's clock mux through a spine of its own, leads the partition by its
+# mean register arrival, reorders the scan segments by clock leaf and
+# repairs, once the SDC has measured the tree. A slew aim of 65 ps at SS
+# keeps every clock pin under 60 ps at TT, where 70 ps left one at 61.3 ps.
 export PRE_CTS_TCL = $(POOL_FLOW)/clock_prepare.tcl
-export CTS_ARGS = -buf_list BUFx12_ASAP7_75t_L -root_buf BUFx12_ASAP7_75t_L -max_skew 25 -max_slew 65 -no_gate_clones
+export CTS_ARGS = -buf_list {BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L} -root_buf BUFx24_ASAP7_75t_L \
+  -max_skew 25 -max_slew 65 -no_gate_clones
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(POOL_FLOW)/after_tree.tcl
 export HOLD_SLACK_MARGIN = 5
