@@ -416,11 +416,64 @@ grt-pool: $(POOL_RESULTS)/5_1_grt.odb
 $(POOL_STAMPS)/route: FORCE | $(POOL_RESULTS)/5_1_grt.odb
 	$(call content_stamp,$(POOL_STAMPS)/grt,$(POOL_LAYOUT_SETTINGS))
 
-$(POOL_RESULTS)/5_route.odb: $(POOL_STAMPS)/route
-	$(POOL_RUN_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+$(POOL_RESULTS)/5_3_fillcell.odb: $(POOL_STAMPS)/route
+	$(POOL_RUN_ORFS) do-5_2_route do-5_3_fillcell
 
 .PHONY: route-pool
-route-pool: $(POOL_RESULTS)/5_route.odb
+route-pool: $(POOL_RESULTS)/5_3_fillcell.odb
+
+# Shift hold ECO on the routed top
+# The script extracts the routed wires, repairs hold in shift with func
+# setup in view, and routes the edits. Its database is the routed one that
+# the final stage reads. Setup and hold of the database before and after,
+# in both modes at every corner, go into one report.
+# The margin is the most by which this timing read hold better than sign-off
+# on the same layout, 13 ps at SS, at the APB bridge's registers and the
+# chain inputs (run bev_pool-signoff-full-3). Every other end read within
+# 5.6 ps of sign-off, and the only one of them that close to zero in shift,
+# a valid flag in the record merge, read 0.5 ps worse here than there, so
+# they take no margin. The chain inputs add 6 ps, by which flat timing reads
+# hold inside a partition worse than its view does.
+POOL_ECO_HOLD_MARGIN := 13
+POOL_ECO_CHAIN_MARGIN := 6
+POOL_ECO_CORNERS := slow typical fast
+POOL_ECO_TIMING := $(POOL_ORFS_REPORTS)/5_4_eco_timing.rpt
+POOL_ECO_INPUTS := $(POOL_STAMPS)/route \
+  $(POOL_FLOW)/eco_shift_hold.tcl \
+  $(POOL_FLOW)/eco_parasitics.tcl \
+  $(POOL_FLOW)/eco_timing.tcl \
+  $(POOL_FUNC_SDC) \
+  $(POOL_SHIFT_SDC)
+POOL_ECO_SETTINGS = $(POOL_LAYOUT_SETTINGS) $(POOL_ECO_HOLD_MARGIN) $(POOL_ECO_CHAIN_MARGIN) $(POOL_ECO_CORNERS)
+POOL_ECO_RUN = $(POOL_RUN_ORFS) CORNERS='$(POOL_ECO_CORNERS)' TYPICAL_LIB_FILES='$(POOL_TYPICAL_LIBS)'
+
+# Timing of one database in one mode: database, label, mode, SDC
+define pool_eco_timing
+	$(POOL_ECO_RUN) run RUN_SCRIPT=$(abspath $(POOL_FLOW)/eco_timing.tcl) \
+	  ECO_DATABASE=$(1) ECO_LABEL=$(2) ECO_MODE=$(3) ECO_SDC=$(abspath $(4)) \
+	  ECO_REPORT=$(abspath $(POOL_ECO_TIMING)) > $(POOL_ORFS_REPORTS)/5_4_eco_$(2)_$(3).log 2>&1 \
+	  || { tail -20 $(POOL_ORFS_REPORTS)/5_4_eco_$(2)_$(3).log; exit 1; }
+endef
+
+$(POOL_STAMPS)/eco: FORCE | $(POOL_RESULTS)/5_3_fillcell.odb
+	$(call content_stamp,$(POOL_ECO_INPUTS),$(POOL_ECO_SETTINGS))
+
+$(POOL_RESULTS)/5_route.odb: $(POOL_STAMPS)/eco
+	@mkdir -p $(POOL_ORFS_REPORTS)
+	rm -f $(POOL_ECO_TIMING)
+	$(call pool_eco_timing,5_3_fillcell.odb,before,func,$(POOL_FUNC_SDC))
+	$(call pool_eco_timing,5_3_fillcell.odb,before,shift,$(POOL_SHIFT_SDC))
+	$(POOL_ECO_RUN) run RUN_SCRIPT=$(abspath $(POOL_FLOW)/eco_shift_hold.tcl) \
+	  POOL_ECO_HOLD_MARGIN=$(POOL_ECO_HOLD_MARGIN) POOL_ECO_CHAIN_MARGIN=$(POOL_ECO_CHAIN_MARGIN) \
+	  > $(POOL_ORFS_REPORTS)/5_4_eco.log 2>&1 || { tail -20 $(POOL_ORFS_REPORTS)/5_4_eco.log; exit 1; }
+	$(POOL_RUN_ORFS) do-5_route.sdc
+	$(call pool_eco_timing,5_route.odb,after,func,$(POOL_FUNC_SDC))
+	$(call pool_eco_timing,5_route.odb,after,shift,$(POOL_SHIFT_SDC))
+	@grep '^eco:' $(POOL_ORFS_REPORTS)/5_4_eco.log
+	@cat $(POOL_ECO_TIMING)
+
+.PHONY: eco-pool
+eco-pool: $(POOL_RESULTS)/5_route.odb
 
 # Final database, DEF, netlist, GDS and parasitics
 # KLayout merges the partition's GDS into the top's. The parasitics serve
@@ -428,7 +481,7 @@ route-pool: $(POOL_RESULTS)/5_route.odb
 POOL_FINAL := $(POOL_BUILD)/final
 
 $(POOL_STAMPS)/final: FORCE | $(POOL_RESULTS)/5_route.odb
-	$(call content_stamp,$(POOL_STAMPS)/route $(PARTITION_FINAL)/$(PARTITION).gds $(POOL_FLOW)/final_report.tcl $(POOL_FLOW)/parasitics.tcl,$(POOL_LAYOUT_SETTINGS))
+	$(call content_stamp,$(POOL_STAMPS)/eco $(PARTITION_FINAL)/$(PARTITION).gds $(POOL_FLOW)/final_report.tcl $(POOL_FLOW)/parasitics.tcl,$(POOL_LAYOUT_SETTINGS))
 
 $(POOL_FINAL)/$(POOL).def: $(POOL_STAMPS)/final
 	$(POOL_RUN_ORFS) do-finish do-gds

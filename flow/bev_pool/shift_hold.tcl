@@ -12,10 +12,12 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 set ::clock_tree_built 1
 read_sdc $::env(POOL_SHIFT_SDC_FILE)
 
-# With scan_en high the scan flops take SI, and their D pins take nothing,
-# so this repair leaves hold at D out. Sign-off times hold at D in shift all
-# the same, and the paths from clk's registers into pclk's miss there; they
-# stay open.
+# Sign-off times hold at the scan flops' D pins in shift too, and the shift
+# hold ECO on the routed top repairs them there with func setup in view.
+# This repair leaves them out, because on the placement estimate and in
+# shift alone its margin would also pad the D pins of some 500 datapath
+# registers in the column distribution and record merge, which have little
+# func setup to spare.
 set scan_data_pins {}
 foreach inst [[ord::get_db_block] getInsts] {
   if {[string match SDFH* [[$inst getMaster] getName]]} {
