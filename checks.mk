@@ -23,11 +23,12 @@ export CHECK_POOL_NETLIST CHECK_PARTITION_NETLIST
 check_build = $(CHECKS_BUILD)/$(1)$(if $(2),_$(basename $(notdir $(2))))
 
 # Reset check
-# One four-state run from unknown values, then runs from random two-state
-# starts. RESET_XPROP_DESIGN is rtl or gates, and RESET_XPROP_FAULT names a
-# patch that is applied to a copy of the RTL. A netlist run from a random
-# start takes about 3.5 minutes against 2 seconds on the RTL, so the
-# netlists get one seed by default and the RTL eight.
+# Two four-state runs from unknown values, with rst_n released after presetn
+# and before it, then runs from random two-state starts. RESET_XPROP_DESIGN
+# is rtl or gates, and RESET_XPROP_FAULT names a patch that is applied to a
+# copy of the RTL. A netlist run from a random start takes about 3.5 minutes
+# against 2 seconds on the RTL, so the netlists get one seed by default and
+# the RTL eight.
 RESET_XPROP_DESIGN ?= rtl
 RESET_XPROP_FAULT ?=
 RESET_XPROP_SEEDS ?= $(if $(filter gates,$(RESET_XPROP_DESIGN)),1,1 2 3 4 5 6 7 8)
@@ -37,13 +38,24 @@ RESET_XPROP_BUILD = $(call check_build,reset_xprop_$(RESET_XPROP_KIND),$(RESET_X
 RESET_XPROP_OPTIONS = $(if $(filter gates,$(RESET_XPROP_DESIGN)),$(sim_gate_level))
 RESET_XPROP_RUN = $(call sim_command,$(RESET_XPROP_BUILD)/sources.f,reset_xprop_tb,$(RESET_XPROP_OPTIONS) $(1))
 
+# Listed miss on the netlists
+# With the core released first, the core side of the APB bridge leaves reset
+# while its request synchronizer still holds unknown samples of the APB side,
+# which presetn has not yet cleared. blocked, the core state and ack then go
+# unknown for good, and so do pready and pslverr from the first access on. The
+# RTL run passes because an if statement takes an unknown condition as false.
+# A listed run must still fail, or the check fails.
+RESET_XPROP_MISSES = $(if $(filter gates,$(RESET_XPROP_DESIGN)),four_state_core_first)
+
 .PHONY: reset-xprop
 reset-xprop:
 	@{ bash tests/kit_cell_models.sh $(CHECK_CELL_MODELS) && \
 	  bash tests/sim_sources.sh $(RESET_XPROP_DESIGN) tests/reset_xprop_tb.sv $(RESET_XPROP_BUILD) $(RESET_XPROP_FAULT); } || \
 	  { echo "RESET XPROP FAIL"; exit 1; }
-	@SIM_CHECK_JOBS=$(RESET_XPROP_JOBS) bash tests/sim_check.sh "RESET XPROP" $(RESET_XPROP_BUILD) \
+	@SIM_CHECK_JOBS=$(RESET_XPROP_JOBS) SIM_CHECK_MISSES='$(RESET_XPROP_MISSES)' \
+	  bash tests/sim_check.sh "RESET XPROP" $(RESET_XPROP_BUILD) \
 	  four_state '$(call RESET_XPROP_RUN,+order=core_last)' \
+	  four_state_core_first '$(call RESET_XPROP_RUN,+order=minimum)' \
 	  $(foreach seed,$(RESET_XPROP_SEEDS),random_$(seed) '$(call RESET_XPROP_RUN,$(call sim_random_start,$(seed)) +order=minimum)')
 
 # Memory BIST on the netlists

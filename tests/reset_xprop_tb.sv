@@ -317,10 +317,8 @@ module reset_xprop_tb;
 
   // Power-on: every reset is low from time 0, and each is released a quarter
   // cycle after an edge of its own clock. With +order=minimum each lasts its
-  // minimum length. With +order=core_last the core reset is released only
-  // after the APB side's, because in four states the core side of the bridge
-  // would otherwise sample an unknown request and never settle, although any
-  // real value of that request is handled.
+  // minimum length, so rst_n rises before presetn. With +order=core_last
+  // rst_n rises one clk edge after presetn.
   // The design's assertions are off until the core reset has reached every
   // register, because before that their disable condition is itself unknown.
   initial begin
