@@ -3,7 +3,7 @@
 // each partition column, then join the streams along the strip: stage k takes
 // whole records from partitions k and k+3 and from the stage to its west in a
 // fixed rotation that gives every partition one sixth of the east port when
-// all are busy. The last stage's output and skid registers drive the port.
+// all are busy. A register slice after the last stage drives the port.
 module bev_rec_merge
   import bev_pkg::*;
 (
@@ -69,7 +69,8 @@ module bev_rec_merge
 
   out_beat_t [STAGES-1:0] stage_beat;
   logic [STAGES-2:0]      stage_valid;
-  logic                   port_valid_next;
+  logic                   last_valid;
+  logic                   port_in;
   logic [STAGES-2:0]      stage_more;
   logic [STAGES-2:0]      stage_move;
   logic [STAGES-1:1]      stage_west_ready;
@@ -90,6 +91,11 @@ module bev_rec_merge
     assign beat_in.last = rec_tlast[n];
     assign beat_in.user = rec_tuser[n];
 
+    // The entry at the write pointer loads on every cycle, beat or not,
+    // since it holds nothing yet, and the pointer moves on a beat. Its gate
+    // enable then comes from registers alone: rec_tvalid arrives from the
+    // upper row too late for a gate that sees the clock before its flops.
+    // A full FIFO's write pointer rests on its oldest entry, which must hold.
     for (genvar e = 0; e < FIFO_DEPTH; e++) begin : gen_entry
       rec_beat_t entry;
       logic      entry_clk;
@@ -97,7 +103,7 @@ module bev_rec_merge
       bev_clock_gate u_gate (
         .clk     (clk),
         .rst_n   (rst_n),
-        .enable  (rec_tvalid[n] & (write_pointer == 3'(e))),
+        .enable  ((write_pointer == 3'(e)) & (count != 4'(FIFO_DEPTH))),
         .scan_en (scan_en),
         .gclk    (entry_clk)
       );
@@ -270,9 +276,9 @@ module bev_rec_merge
       assign stage_valid[k] = main_valid;
       assign stage_more[k] = skid_valid;
       assign stage_move[k] = move;
-    end else begin : gen_port
-      assign out_take = m_rec_tvalid & m_rec_tready;
-      assign port_valid_next = main_free ? (skid_valid | move) : 1'b1;
+    end else begin : gen_last
+      assign out_take = port_in;
+      assign last_valid = main_valid;
     end
 
     assign main_free = ~main_valid | out_take;
@@ -295,46 +301,26 @@ module bev_rec_merge
 
     // Output register
     out_beat_t main_next;
-    logic      skid_enable;
+    logic      main_clk;
 
     assign main_next = skid_valid ? skid : beat;
 
-    if (k == STAGES - 1) begin : gen_port_register
-      // This register loads through a multiplexer instead of a clock gate,
-      // because its load depends on m_rec_tready, which arrives 400 ps into
-      // the cycle and is too late for the gate's earlier clock. Like a gated
-      // register it also loads in reset, so the port leaves reset known.
-      always_ff @(posedge clk) begin
-        if (main_load || !rst_n) begin
-          main <= main_next;
-        end
-      end
+    bev_clock_gate u_main_gate (
+      .clk     (clk),
+      .rst_n   (rst_n),
+      .enable  (main_load),
+      .scan_en (scan_en),
+      .gclk    (main_clk)
+    );
 
-      // The skid register loads on every move, which is harmless while the
-      // skid is empty, so that m_rec_tready stays off the skid's gate.
-      assign skid_enable = move;
-    end else begin : gen_gated_register
-      logic main_clk;
-
-      bev_clock_gate u_main_gate (
-        .clk     (clk),
-        .rst_n   (rst_n),
-        .enable  (main_load),
-        .scan_en (scan_en),
-        .gclk    (main_clk)
-      );
-
-      always_ff @(posedge main_clk) begin
-        main <= main_next;
-      end
-
-      assign skid_enable = skid_load;
+    always_ff @(posedge main_clk) begin
+      main <= main_next;
     end
 
     bev_clock_gate u_skid_gate (
       .clk     (clk),
       .rst_n   (rst_n),
-      .enable  (skid_enable),
+      .enable  (skid_load),
       .scan_en (scan_en),
       .gclk    (skid_clk)
     );
@@ -346,15 +332,72 @@ module bev_rec_merge
     assign stage_beat[k] = main;
   end
 
-  // East port. port_enable brackets the reset, so m_rec_tvalid falls before
-  // the stages reset and rises only after they have left it.
+  // East port slice
+  // Output and skid registers beside the record pins, behind the last stage.
+  // The last stage sees a registered ready, so m_rec_tready loads nothing but
+  // this slice. The output register loads through a multiplexer instead of a
+  // clock gate, since its load depends on m_rec_tready, which arrives 400 ps
+  // into the cycle and is too late for a gate's earlier clock. Like a gated
+  // register it also loads in reset, so the port leaves reset known.
+  out_beat_t port_beat;
+  out_beat_t port_skid;
+  logic      port_valid;
+  logic      port_skid_valid;
+  logic      port_take;
+  logic      port_free;
+  logic      port_load;
+  logic      port_valid_next;
+  logic      port_skid_clk;
+
+  assign port_in = last_valid & ~port_skid_valid;
+  assign port_take = m_rec_tvalid & m_rec_tready;
+  assign port_free = ~port_valid | port_take;
+  assign port_load = port_free & (port_skid_valid | port_in);
+  assign port_valid_next = port_free ? (port_skid_valid | port_in) : 1'b1;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      port_valid <= 1'b0;
+      port_skid_valid <= 1'b0;
+    end else begin
+      if (port_free) begin
+        port_valid <= port_skid_valid | port_in;
+        port_skid_valid <= 1'b0;
+      end else if (port_in) begin
+        port_skid_valid <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (port_load || !rst_n) begin
+      port_beat <= port_skid_valid ? port_skid : stage_beat[STAGES - 1];
+    end
+  end
+
+  // The skid loads on every beat handed over, which is harmless while the
+  // output register takes the beat itself.
+  bev_clock_gate u_port_skid_gate (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .enable  (port_in),
+    .scan_en (scan_en),
+    .gclk    (port_skid_clk)
+  );
+
+  always_ff @(posedge port_skid_clk) begin
+    port_skid <= stage_beat[STAGES - 1];
+  end
+
+  // port_enable brackets the reset, so m_rec_tvalid falls before the stages
+  // reset and rises only after they have left it.
   always_ff @(posedge clk) begin
     m_rec_tvalid <= port_enable & port_valid_next;
   end
 
-  assign m_rec_tdata = stage_beat[STAGES - 1].data;
-  assign m_rec_tlast = stage_beat[STAGES - 1].last;
-  assign m_rec_tid = stage_beat[STAGES - 1].tid;
-  assign m_rec_tuser = stage_beat[STAGES - 1].user;
+  assign m_rec_tdata = port_beat.data;
+  assign m_rec_tlast = port_beat.last;
+  assign m_rec_tid = port_beat.tid;
+  assign m_rec_tuser = port_beat.user;
 
 endmodule

@@ -9,11 +9,11 @@
 # column pins. The APB bridge, registers, BIST controller, TAP, reset control
 # and clock muxes take both lanes under column 1's middle pins, which are its
 # configuration and BIST pins, beside the APB and JTAG pins. The skid buffer
-# on the west port falls into distribution stage 0 and the east port's
-# registers into merge stage 2. The placer closes a region that holds cells to
-# every other cell, so the regions leave free rows along the south edge, along
-# the lower row and 15 um at either end for the port, repair and clock
-# buffers.
+# on the west port falls into distribution stage 0, and the east port's
+# register slice has a region of its own at the east end. The
+# placer closes a region that holds cells to every other cell, so the regions
+# leave free rows along the south edge, along the lower row and 15 um at
+# either end for the port, repair and clock buffers.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
@@ -77,7 +77,12 @@ set boxes [dict create]
 dict set boxes merge0 [list [list $lane_left $lane_bottom $seam01 $lane_split]]
 dict set boxes merge1 [list [list $seam01 $lane_bottom $control_left $lane_split] \
   [list $control_right $lane_bottom $seam12 $lane_split]]
-dict set boxes merge2 [list [list $seam12 $lane_bottom $lane_right $lane_split]]
+# The east port's slice stands at the east end of the merge lane, beside the
+# record pins, since m_rec_tready and m_rec_tdata each keep only the period
+# less 400 ps.
+set port_left [expr {$lane_right - 40 * $dbu}]
+dict set boxes merge2 [list [list $seam12 $lane_bottom $port_left $lane_split]]
+dict set boxes port [list [list $port_left $lane_bottom $lane_right $lane_split]]
 dict set boxes distribution0 [list [list $lane_left $lane_split [expr {$column_right(0) + $reach}] $lane_top]]
 dict set boxes distribution1 [list [list [expr {$column_left(1) - $reach}] $lane_split $control_left $lane_top]]
 dict set boxes distribution2 [list [list [expr {$column_left(2) - $reach}] $lane_split \
@@ -96,6 +101,7 @@ set members {
   distribution0 {u_col_dist.* u_reset_ctrl.port_enable* u_regs.gen_answer?0?.* u_regs.gen_answer?3?.*}
   merge0 {u_rec_merge.gen_stage?0?.* u_rec_merge.gen_fifo?0?.* u_rec_merge.gen_fifo?3?.*}
   merge1 {u_rec_merge.gen_stage?1?.* u_rec_merge.gen_fifo?1?.* u_rec_merge.gen_fifo?4?.*}
+  port {u_rec_merge.port_* u_rec_merge.u_port_skid_gate.* u_rec_merge.m_rec_tvalid*}
   merge2 {u_rec_merge.*}
   control {u_apb_bridge.* u_regs.* u_mbist_ctrl.* u_tap.* u_reset_ctrl.* u_group?_mux.* u_pclk_mux.*}
 }
