@@ -422,9 +422,9 @@ $(POOL_RESULTS)/5_3_fillcell.odb: $(POOL_STAMPS)/route
 .PHONY: route-pool
 route-pool: $(POOL_RESULTS)/5_3_fillcell.odb
 
-# Shift hold ECO on the routed top
-# The script extracts the routed wires, repairs hold in shift with func
-# setup in view, and routes the edits. Its database is the routed one that
+# ECO on the routed top
+# The script extracts the routed wires, repairs the last func setup misses,
+# repairs hold in shift with func setup in view, and routes the edits. Its database is the routed one that
 # the final stage reads. Setup and hold of the database before and after,
 # in both modes at every corner, go into one report.
 # The margin is the most by which this timing read hold better than sign-off
@@ -436,6 +436,10 @@ route-pool: $(POOL_RESULTS)/5_3_fillcell.odb
 # hold inside a partition worse than its view does.
 POOL_ECO_HOLD_MARGIN := 13
 POOL_ECO_CHAIN_MARGIN := 6
+# Setup repair aims 5 ps above zero. The flow's final timing read 6.6 ps
+# worse than sign-off on the layout of bev_pool-signoff-full-3, so the margin
+# is for the changed wires, whose routes the repair only estimates.
+POOL_ECO_SETUP_MARGIN := 5
 POOL_ECO_CORNERS := slow typical fast
 POOL_ECO_TIMING := $(POOL_ORFS_REPORTS)/5_4_eco_timing.rpt
 POOL_ECO_INPUTS := $(POOL_STAMPS)/route \
@@ -444,7 +448,8 @@ POOL_ECO_INPUTS := $(POOL_STAMPS)/route \
   $(POOL_FLOW)/eco_timing.tcl \
   $(POOL_FUNC_SDC) \
   $(POOL_SHIFT_SDC)
-POOL_ECO_SETTINGS = $(POOL_LAYOUT_SETTINGS) $(POOL_ECO_HOLD_MARGIN) $(POOL_ECO_CHAIN_MARGIN) $(POOL_ECO_CORNERS)
+POOL_ECO_SETTINGS = $(POOL_LAYOUT_SETTINGS) $(POOL_ECO_HOLD_MARGIN) $(POOL_ECO_CHAIN_MARGIN) \
+  $(POOL_ECO_SETUP_MARGIN) $(POOL_ECO_CORNERS)
 POOL_ECO_RUN = $(POOL_RUN_ORFS) CORNERS='$(POOL_ECO_CORNERS)' TYPICAL_LIB_FILES='$(POOL_TYPICAL_LIBS)'
 
 # Timing of one database in one mode: database, label, mode, SDC
@@ -465,6 +470,7 @@ $(POOL_RESULTS)/5_route.odb: $(POOL_STAMPS)/eco
 	$(call pool_eco_timing,5_3_fillcell.odb,before,shift,$(POOL_SHIFT_SDC))
 	$(POOL_ECO_RUN) run RUN_SCRIPT=$(abspath $(POOL_FLOW)/eco_shift_hold.tcl) \
 	  POOL_ECO_HOLD_MARGIN=$(POOL_ECO_HOLD_MARGIN) POOL_ECO_CHAIN_MARGIN=$(POOL_ECO_CHAIN_MARGIN) \
+	  POOL_ECO_SETUP_MARGIN=$(POOL_ECO_SETUP_MARGIN) \
 	  > $(POOL_ORFS_REPORTS)/5_4_eco.log 2>&1 || { tail -20 $(POOL_ORFS_REPORTS)/5_4_eco.log; exit 1; }
 	$(POOL_RUN_ORFS) do-5_route.sdc
 	$(call pool_eco_timing,5_route.odb,after,func,$(POOL_FUNC_SDC))

@@ -1,4 +1,4 @@
-# Shift hold repair on the routed top
+# Routed ECO on the top: func setup, then hold in shift
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
@@ -83,9 +83,12 @@ foreach inst [$block getInsts] {
   dict set masters_before [$inst getName] [list [[$inst getMaster] getName] [$inst getPlacementStatus]]
 }
 
-# Hold repair
+# Setup repair in func, then hold repair
+# The last few setup misses are mended here, on the routed wires, before
+# hold buffers go in around them.
 source $::env(FASTROUTE_TCL)
 global_route -start_incremental
+repair_timing -setup -setup_margin $::env(POOL_ECO_SETUP_MARGIN) -verbose
 repair_timing -hold -hold_margin 0 -verbose
 
 # Hold after the repair
