@@ -5,12 +5,14 @@ include flow.mk
 include checks.mk
 include checks/targets.mk
 include checks/timing.mk
+include handoff.mk
+include reports.mk
 
 SIGNOFF := signoff
 LEVELS := bev_partition bev_pool
 CHECK_OUT := build/checks
 
-.PHONY: ci model-check cases-check bench design-check mutants coverage final-sims early stage-slack route-drc flat-checks \
+.PHONY: ci ci-sources ci-layout model-check cases-check bench design-check mutants coverage final-sims early stage-slack route-drc flat-checks \
   floorplan-check signoff
 
 # Reference model and generated cases
@@ -96,9 +98,22 @@ final-sims: views-partition final-pool
 	$(MAKE) --no-print-directory bist-gates
 	$(MAKE) --no-print-directory reset-xprop RESET_XPROP_DESIGN=gates
 
-ci: model-check cases-check design-check mutants coverage place-partition place-pool floorplan-check early \
-  views-partition final-pool stage-slack route-drc equiv-partition equiv-pool equiv-fault targets flat-checks \
-  final-sims
+# The source checks run beside the layout, which takes most of the time. The
+# layout's own steps stay in one make, one after another, since several of
+# them call make again on the same stage stamps.
+ci-sources: model-check cases-check design-check mutants coverage
+
+ci-layout: place-partition place-pool floorplan-check early views-partition final-pool stage-slack route-drc \
+  equiv-partition equiv-pool equiv-fault targets flat-checks final-sims
+
+ci:
+	@mkdir -p $(CHECK_OUT)
+	@$(MAKE) --no-print-directory ci-sources > $(CHECK_OUT)/ci_sources.log 2>&1 & sources=$$!; \
+	  $(MAKE) --no-print-directory -j1 ci-layout; layout=$$?; \
+	  wait $$sources; sources_status=$$?; \
+	  cat $(CHECK_OUT)/ci_sources.log; \
+	  echo "source checks: exit $$sources_status, layout and its checks: exit $$layout"; \
+	  test $$sources_status -eq 0 && test $$layout -eq 0
 
 # Whole sign-off of every level, partition first, then the project's own checks
 signoff: views-partition final-pool
