@@ -51,6 +51,15 @@ set_clock_uncertainty -hold $bridge_uncertainty $bridge_clock_pins
 set_clock_uncertainty -hold [expr {$bridge_uncertainty + $::env(POOL_ECO_CHAIN_MARGIN)}] [get_clocks shift_clk2]
 puts "eco: hold margin on [llength $bridge_clock_pins] bridge registers and the chain inputs"
 
+# Hold into the partitions in func
+# Sign-off read hold at the partitions' column pins 11 ps worse than this
+# timing did (bev_pool-signoff-full-4), so the partitions' clock pins take
+# that margin in func too, for the repair only.
+set_mode func
+set partition_clock_pins [get_pins u_part*/clk]
+set_clock_uncertainty -hold [expr {8 + $::env(POOL_ECO_PARTITION_MARGIN)}] $partition_clock_pins
+set_mode shift
+
 # Hold before the repair
 foreach scene [sta::scenes] {
   report_checks -path_delay min -scenes [$scene name] -group_path_count 1 -format end -digits 1
@@ -83,11 +92,18 @@ foreach inst [$block getInsts] {
   dict set masters_before [$inst getName] [list [[$inst getMaster] getName] [$inst getPlacementStatus]]
 }
 
-# Setup repair in func, then hold repair
-# The last few setup misses are mended here, on the routed wires, before
-# hold buffers go in around them.
+# Setup repair in func, slew, then hold repair
+# The last few setup misses and the slew on long wires to the upper row's
+# pins are mended here, on the routed wires, before hold buffers go in
+# around them.
 source $::env(FASTROUTE_TCL)
 global_route -start_incremental
+repair_timing -setup -setup_margin $::env(POOL_ECO_SETUP_MARGIN) -verbose
+repair_design
+repair_timing -hold -hold_margin 0 -verbose
+
+# Hold buffers can take setup below zero on paths with little to spare, so
+# setup is repaired once more and hold checked again after it.
 repair_timing -setup -setup_margin $::env(POOL_ECO_SETUP_MARGIN) -verbose
 repair_timing -hold -hold_margin 0 -verbose
 
