@@ -439,10 +439,15 @@ POOL_ECO_CHAIN_MARGIN := 6
 # Setup repair aims 5 ps above zero. The flow's final timing read 6.6 ps
 # worse than sign-off on the layout of bev_pool-signoff-full-3, so the margin
 # is for the changed wires, whose routes the repair only estimates.
-POOL_ECO_SETUP_MARGIN := 5
+POOL_ECO_SETUP_MARGIN := 15
 # Hold into the partitions' pins read 11 ps worse at sign-off than in this
 # timing (bev_pool-signoff-full-4), so those ends take 12 ps in func.
 POOL_ECO_PARTITION_MARGIN := 12
+# Long wires read 20 to 25% slower at sign-off, and the slew at the upper
+# row's pins 1.8 times larger (bev_pool-signoff-full-5). An upper pin whose
+# driver stands more than 100 um below the partition gets a buffer beside it.
+POOL_ECO_NET_DERATE := 1.25
+POOL_ECO_PIN_REACH := 100
 POOL_ECO_CORNERS := slow typical fast
 POOL_ECO_TIMING := $(POOL_ORFS_REPORTS)/5_4_eco_timing.rpt
 POOL_ECO_INPUTS := $(POOL_STAMPS)/route \
@@ -452,7 +457,8 @@ POOL_ECO_INPUTS := $(POOL_STAMPS)/route \
   $(POOL_FUNC_SDC) \
   $(POOL_SHIFT_SDC)
 POOL_ECO_SETTINGS = $(POOL_LAYOUT_SETTINGS) $(POOL_ECO_HOLD_MARGIN) $(POOL_ECO_CHAIN_MARGIN) \
-  $(POOL_ECO_SETUP_MARGIN) $(POOL_ECO_PARTITION_MARGIN) $(POOL_ECO_CORNERS)
+  $(POOL_ECO_SETUP_MARGIN) $(POOL_ECO_PARTITION_MARGIN) $(POOL_ECO_NET_DERATE) $(POOL_ECO_PIN_REACH) \
+  $(POOL_ECO_CORNERS)
 POOL_ECO_RUN = $(POOL_RUN_ORFS) CORNERS='$(POOL_ECO_CORNERS)' TYPICAL_LIB_FILES='$(POOL_TYPICAL_LIBS)'
 
 # Timing of one database in one mode: database, label, mode, SDC
@@ -474,6 +480,7 @@ $(POOL_RESULTS)/5_route.odb: $(POOL_STAMPS)/eco
 	$(POOL_ECO_RUN) run RUN_SCRIPT=$(abspath $(POOL_FLOW)/eco_shift_hold.tcl) \
 	  POOL_ECO_HOLD_MARGIN=$(POOL_ECO_HOLD_MARGIN) POOL_ECO_CHAIN_MARGIN=$(POOL_ECO_CHAIN_MARGIN) \
 	  POOL_ECO_SETUP_MARGIN=$(POOL_ECO_SETUP_MARGIN) POOL_ECO_PARTITION_MARGIN=$(POOL_ECO_PARTITION_MARGIN) \
+	  POOL_ECO_NET_DERATE=$(POOL_ECO_NET_DERATE) POOL_ECO_PIN_REACH=$(POOL_ECO_PIN_REACH) \
 	  > $(POOL_ORFS_REPORTS)/5_4_eco.log 2>&1 || { tail -20 $(POOL_ORFS_REPORTS)/5_4_eco.log; exit 1; }
 	$(POOL_RUN_ORFS) do-5_route.sdc
 	$(call pool_eco_timing,5_route.odb,after,func,$(POOL_FUNC_SDC))

@@ -92,12 +92,59 @@ foreach inst [$block getInsts] {
   dict set masters_before [$inst getName] [list [[$inst getMaster] getName] [$inst getPlacementStatus]]
 }
 
+# Margins for the long wires
+# Sign-off read paths on long wires about 40 ps slower than this timing, all
+# of them wires that cross the strip or a lower partition (into the FIFO
+# counters from the upper row, scan_in[8] into u_part5, FIFO 5 into the last
+# stage's arbitration), and the slew at u_part4's column pins at 0.253 ns
+# where this timing read 0.139 (bev_pool-signoff-full-5). For the repairs
+# alone, data net delays count late by POOL_ECO_NET_DERATE more in func, and the
+# upper partitions' input pins get buffers of their own.
+set_mode func
+set_timing_derate -late -data [expr {1.05 * $::env(POOL_ECO_NET_DERATE)}] -net_delay
+set_mode shift
+
+
 # Setup repair in func, slew, then hold repair
 # The last few setup misses and the slew on long wires to the upper row's
 # pins are mended here, on the routed wires, before hold buffers go in
 # around them.
 source $::env(FASTROUTE_TCL)
 global_route -start_incremental
+
+# Buffers at the upper row's pins
+# A wire from the strip crosses a lower partition, where no buffer can
+# stand, and reaches the upper pin with the slew of that whole run. Each
+# such input pin gets a buffer of its own in the channel just below it.
+set dbu [$block getDbUnitsPerMicron]
+set pin_buffers 0
+foreach camera {3 4 5} {
+  set partition [$block findInst u_part$camera]
+  set partition_bottom [[$partition getBBox] yMin]
+  foreach iterm [$partition getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || ![$iterm isInputSignal] || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    lassign [[$driver getInst] getLocation] driver_x driver_y
+    if {$partition_bottom - $driver_y < $::env(POOL_ECO_PIN_REACH) * $dbu} {
+      continue
+    }
+    set box [$iterm getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    set y [expr {$partition_bottom / double($dbu) - 4.0}]
+    set pin [sta::find_pin [$partition getName]/[[$iterm getMTerm] getName]]
+    insert_buffer -buffer_cell BUFx4f_ASAP7_75t_L -load_pins [list $pin] -location [list $x $y] \
+      -buffer_name upper_pin_buffer -net_name upper_pin_net
+    incr pin_buffers
+  }
+}
+puts "eco: $pin_buffers buffers at the upper row's input pins"
+
 repair_timing -setup -setup_margin $::env(POOL_ECO_SETUP_MARGIN) -verbose
 repair_design
 repair_timing -hold -hold_margin 0 -verbose
