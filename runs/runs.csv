@@ -63,3 +63,9 @@ partition-signoff-full-4,whole sign-off,21.8,0.0,7.0,19,0,7890.0
 partition-signoff-full-5,whole sign-off,21.8,0.0,7.0,19,0,7890.0
 bev_pool-signoff-full-2,whole sign-off,-77.0,-3927,,,0,
 bev_pool-signoff-full-3,whole sign-off,-104.9,-2816,-141.9,65,0,12106.7
+bev_pool-grid-1,detailed route,-132.2,,7.1,,0,
+bev_pool-final-6,detailed route,-112.4,-10951.2,4.3,,0,
+bev_pool-place-15,clock tree,-384.5,-55567.6,5.7,,not routed,
+bev_pool-final-7,detailed route,-27.1,-1565.0,4.7,,0,12155.1
+bev_pool-final-8,detailed route,-23.6,-1538.2,4.6,,0,12155.4
+partition-signoff-full-6,whole sign-off,21.8,0.0,7.0,,0,7890.0

@@ -60,6 +60,13 @@ proc pin_arrival {pin scene} {
   expr {($early + $late) / 2.0}
 }
 
+# Riser correction
+# Sign-off read the upper partitions' clock pins 38 ps later than the flow's
+# own timing of the same layout (bev_pool-signoff-full-4, u_part5/clk at 316.5
+# against 278.8 ps), on the spine's riser over the lower partition. The
+# balance counts those pins that much later.
+set ::riser_correction 35.0
+
 # Arrivals at SS on global routes, averaged over several routes
 # The top's registers read up to 15 ps apart from one global route to the
 # next, and delay pairs are never taken out again, so each figure is the mean
@@ -76,7 +83,12 @@ proc routed_clock_figures {routes} {
       switch $name {
         top {set value [mean_clock_arrival clk slow]}
         pclk {set value [mean_clock_arrival pclk slow]}
-        default {set value [pin_arrival $name/clk slow]}
+        default {
+          set value [pin_arrival $name/clk slow]
+          if {$name in {u_part3 u_part4 u_part5}} {
+            set value [expr {$value + $::riser_correction}]
+          }
+        }
       }
       dict set figures $name [expr {$sum + $value / $routes}]
     }

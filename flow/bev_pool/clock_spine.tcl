@@ -24,11 +24,15 @@ set root_master [[ord::get_db] findMaster BUFx24_ASAP7_75t_SL]
 set lower_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_SL]
 set upper_master [[ord::get_db] findMaster INVx8_ASAP7_75t_SL]
 
-# Wire rule
-# The spine keeps the default width. On a wide rule the flow's extraction read
-# the riser over the lower partition 23 ps faster than sign-off did, and the
-# upper pins 38 ps earlier in all (bev_pool-signoff-full-4), which broke the
-# balance that the partitions' lead rests on.
+# Wide wire rule
+# Five times the minimum width is the first wide width that the layers'
+# width tables allow, with the spacing that their tables ask of it. M2 and M3
+# take it too: a jog of 20 um of narrow M2 beside a root added 18 ps, and the
+# pins moved by up to 40 ps from one global route to the next. Pin stubs keep
+# the default rule, since they end on the partitions' narrow M5 pins. At the
+# default width sign-off read the riser 33 ps slower still
+# (bev_pool-signoff-full-6).
+create_ndr -name clock_spine -width {M2:M3 0.09 M4:M5 0.12 M6:M7 0.16} -spacing {M4:M7 0.072}
 
 proc spine_buffer {name master input x y} {
   set block [ord::get_db_block]
@@ -120,12 +124,13 @@ for {set group 0} {$group < 3} {incr group} {
 }
 detailed_placement
 
-# Protection
+# Rules and protection
 # Repair must neither resize the spine nor buffer it again, or the pins'
 # balance is lost. The pin stubs stay open to the delay pairs that pad them.
 set protected [concat $::spine_insts u_group0_mux.u_mux u_group1_mux.u_mux u_group2_mux.u_mux]
 foreach name $::spine_nets {
   if {![string match spine_lower_* $name] && ![string match spine_upper_* $name]} {
+    assign_ndr -ndr clock_spine -net $name
     lappend protected $name
   }
 }
