@@ -324,9 +324,21 @@ whole records from its two partitions and from the stream arriving from the
 west. To give each partition one sixth of the output when all six are busy, the
 stages weight their inputs by the number of partitions behind them: 1 : 1 in
 stage 0, 2 : 1 : 1 (west, south, north) in stage 1 and 4 : 1 : 1 in stage 2. An
-input with no record ready is skipped. The last stage drives the east pins.
-Records are never interleaved, and the order between partitions is otherwise
-free.
+input with no record ready is skipped. Records are never interleaved, and the
+order between partitions is otherwise free.
+
+A FIFO entry is a clock-gated register. The entry at the write pointer loads
+in every cycle unless the FIFO is full, and the pointer moves on when a beat
+arrives, so the gate's enable comes from registers alone. ``rec_tvalid`` of
+the upper row crosses the lower partition and arrives too late for a gate,
+whose clock comes before that of its flops.
+
+The last stage hands its beats to a register slice beside the east pins: an
+output register and a skid register, with a registered ready towards the
+stage. ``m_rec_tready`` loads only the slice's registers, and the output
+register loads through a multiplexer rather than a clock gate, since
+``m_rec_tready`` arrives 400 ps into the cycle. The slice adds one cycle of
+latency and keeps one beat a cycle.
 
 
 Floorplan
@@ -485,6 +497,29 @@ partition registers then line up with the top's, and the flat timing of the
 whole engine shows it. The top's own register latency must be at least the
 partition's insertion delay plus the delay from the clock root to the farthest
 partition pin.
+
+Each stagger group has a spine from its clock mux: a BUFx24 root beside the
+muxes at the middle column, pairs of INVx13 repeaters at most 150 um apart
+along the free rows under the lower row, a buffer at the lower partition's
+pin, and a riser over the lower partition on M7 to a buffer in the channel
+between the rows for the upper pin. No cell can stand over a partition or in
+the vertical channels, which have no rows, so the riser is the one long
+unbuffered run. The budget at SS follows:
+
+=====================================  ===========
+Item                                   SS (ps)
+=====================================  ===========
+Partition insertion (its view)         240.0
+Slowest partition pin (upper row)      about 260
+Riser as sign-off reads it, extra      35
+Top's registers                        about 536
+=====================================  ===========
+
+The top's own tree, with BUFx24 at the root, reaches its registers in about
+500 ps, so the pins and not the tree set the depth. The 5% derates on 536 ps
+cost a port path about 54 ps of its period, and the shift arrival spread at
+SS grows with the same depth: 179.5 ps at a depth of 507 ps and 203.8 ps at
+536 ps, against the 0.2 ns that the 1.417 ns between groups leaves.
 
 
 Resets
@@ -660,10 +695,9 @@ Power
 =====
 
 Supply comes from a bump array at 50 um pitch over the whole block, VDD and VSS
-alternating in a checkerboard. Over 800 x 420 um that is 16 x 8 = 128 sites, 64
-of each. The top builds an M9 and M8 mesh over everything. Each partition has M1
-and M2 rails and M5 and M6 straps, with its supply pins on its M6 straps, and
-the top joins them from M8 through M7.
+alternating in a checkerboard. The top builds an M9 and M8 mesh over everything.
+Each partition has M1 and M2 rails and M5 and M6 straps, with its supply pins on
+its M6 straps, and the top joins them from M8 through M7.
 
 The limit is 3% static drop per rail at 1.25 times peak functional power. Static
 drop scales with current, so at the workload's own power the limit is
@@ -680,6 +714,39 @@ limits.
 
 Other targets: SLVT cells at most 32% at each level, partition signals on M1 to
 M6, top signals on M1 to M7, and supply on M8 and M9.
+
+
+Power grid
+----------
+
+The engine draws about 0.54 W at 0.7 V in the workload, 0.77 A over
+797 x 399 um, which is 1.7 W/mm2. Almost all of it (6 x 88.2 mW) is drawn by
+the partitions. The IR check loads a hardened block at its supply pins on the
+partition's centre line, so each partition column puts 2 x 126 mA into the top's
+grid along one vertical line, and the grid is sized for that.
+
+Bumps. With 8 rows over the 399 um height, the outer rows stand 24.5 um from the
+south and north edges and the strip has a row of its own. The column count is
+odd (15), centred on the die, so one column stands on the middle partitions'
+centre line and one 12 um from each outer column's, which is the best any 50 um
+array can do for three lines 262.2 um apart. That is 120 bumps, 60 a net. Pads
+are 20 um across, 0.4 of the pitch as for the C4 bumps of "Design Space
+Exploration of Power Delivery For Advanced Packaging Technologies" (Section II,
+Table I), and feed every strap of their net under them over their whole height.
+
+Mesh. M8 and M9 carry only supply, so their straps are the kit's widest (2 um)
+at the 1 um spacing that wide metal needs, a VDD and a VSS strap every 6 um. Per
+net that is 0.401 x 6 / 2 = 1.2 ohm a square on each layer. Over the partitions
+M7 comes in groups of two pairs at about 5 um, 0.544 um straps 0.7 um apart, with
+a VDD strap on each centre line and VSS 0.7 um to either side. Over the strip
+and the channels one pair every 10 um is left for the signals there.
+
+Budget. The current of a centre line, 0.75 mA/um, splits to the bump columns on
+either side, and half of it crosses 12 um of M8 to the nearer one:
+0.375 x 1.2 x 12 = 5.4 mV. The M6 pins and M7 add about 2 mV and M9 about 1 mV,
+so about 9 mV, 1.3% of 0.7 V, against the top's 1.6%. The floorplan estimate
+(``make -f flow.mk ir-estimate-pool``) reads 1.26% VDD and 1.31% VSS. Measured
+figures are in the run records.
 
 
 Estimates

@@ -69,3 +69,10 @@ bev_pool-place-15,clock tree,-384.5,-55567.6,5.7,,not routed,
 bev_pool-final-7,detailed route,-27.1,-1565.0,4.7,,0,12155.1
 bev_pool-final-8,detailed route,-23.6,-1538.2,4.6,,0,12155.4
 partition-signoff-full-6,whole sign-off,21.8,0.0,7.0,,0,7890.0
+bev_pool-final-10,detailed route,-39.2,,10.6,,0,
+bev_pool-final-11,detailed route,-38.8,,10.6,,0,
+bev_pool-final-13,detailed route,-9.9,,10.6,,0,
+bev_pool-final-14,detailed route,-14.1,,10.4,,0,
+bev_pool-place-16,placement,-261.6,-100241.3,7.6,,not routed,
+bev_pool-place-17,placement,-344.9,-129631.7,-1.8,,not routed,
+bev_pool-place-18,clock tree,-692.4,-248361.7,1.9,,not routed,

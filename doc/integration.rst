@@ -1,0 +1,350 @@
+==================================
+BEV pooling engine integration
+==================================
+
+The engine (``bev_pool``) is one hard block of 797.04 x 399.06 um in ASAP7
+that turns image columns from six surround cameras into bird's-eye-view cell
+records at 1.35 GHz. It holds six copies of the hardened camera partition
+(``bev_partition``) in two rows of three, and a 45 um strip of the top's own logic
+along its south edge. Columns enter on the west edge and records leave on the
+east edge, both at strip height, while APB, JTAG, test, clocks and resets are
+on the south edge. Supply reaches it only from a bump array over the whole
+block. The function, formats and registers are given in *BEV pooling engine
+specification* and *BEV pooling engine interface*. This note is for the chip
+team that places the block.
+
+Every measured figure below names the run that made it. The runs are
+recorded in ``runs/``, and the open items stand in ``signoff/pending``. The
+engine is **not signed off** (see Known limits), so the views come from the
+best routed database, that of run bev_pool-final-14.
+
+
+Outline and layers
+==================
+
+=================  ================  =============  ============================
+Level              Die (um)          Signal layers  Supply
+=================  ================  =============  ============================
+``bev_pool``       797.04 x 399.06   M2 to M7       M8 and M9 mesh, bumps above
+``bev_partition``  252.288 x 162.0   M2 to M6       M5 and M6 straps, pins on M6
+=================  ================  =============  ============================
+
+The top's outline is that of run bev_pool-signoff-full-7 and the partition's
+that of run partition-signoff-full-6. The top builds its mesh on M8 and M9
+over the whole block and joins the partitions from M7, so every layer up to
+M9 is taken and the SoC routes nothing across the block.
+
+The partitions stand in R0 with 10 um channels between them and at the west,
+east and north edges. Partition column k (west to east) holds ``u_partk`` in
+the south row and ``u_part(k+3)`` in the north row, and the column is also the
+stagger group in shift. The origins follow from the placement rule in
+``flow/bev_pool/partitions.tcl`` and the partition outline above.
+
+=========  ======  =====  =====  ==================
+Partition  Column  Row    Group  Origin (um)
+=========  ======  =====  =====  ==================
+u_part0    0       south  0      (9.936, 54.81)
+u_part1    1       south  1      (272.16, 54.81)
+u_part2    2       south  2      (534.384, 54.81)
+u_part3    0       north  0      (9.936, 226.8)
+u_part4    1       north  1      (272.16, 226.8)
+u_part5    2       north  2      (534.384, 226.8)
+=========  ======  =====  =====  ==================
+
+
+Pins
+====
+
+The top has 681 pins, placed by ``flow/bev_pool/pins.tcl``. Buses run in bit
+order, bit 0 first, from south to north on the side edges and from west to
+east on the south edge. The exact position of every pin is in the LEF view.
+
+========  ============  ======================================  ===========================================================
+Edge      Layer         Span                                    Pins, in order
+========  ============  ======================================  ===========================================================
+West      M4 and M6     y = 3.0 to 38.0 um                      Column stream (275): ``s_col_tvalid``, ``s_col_tready``,
+                                                                ``s_col_tdata``, ``s_col_tlast``, ``s_col_tdest``,
+                                                                ``s_col_tuser``, ``s_col_free``
+East      M4 and M6     y = 3.0 to 38.0 um                      Record stream (276): ``m_rec_tvalid``, ``m_rec_tready``,
+                                                                ``m_rec_tdata``, ``m_rec_tlast``, ``m_rec_tid``,
+                                                                ``m_rec_tuser``
+South     M5            x = 328.9 to 468.1 um                   130 pins in five groups (below)
+North     none
+========  ============  ======================================  ===========================================================
+
+On the side edges the pins are spread evenly over the strip's height and
+alternate between M4 and M6, so neighbours on one layer are about 0.26 um
+apart. On the south edge the pins stand 0.96 um apart with 4.8 um between
+groups, and the groups run from west to east as follows:
+
+==========  ===================================================================
+Group       Pins
+==========  ===================================================================
+Chain out   ``scan_out[0]`` to ``scan_out[15]``
+Test        ``test_mode``, ``scan_en``, ``shift_clk0``, ``shift_clk1``,
+            ``shift_clk2``, ``clk``, ``rst_n``
+APB         ``pclk``, ``presetn``, ``psel``, ``penable``, ``pwrite``, ``paddr``,
+            ``pwdata``, ``prdata``, ``pready``, ``pslverr``, ``irq``
+JTAG        ``tck``, ``trst_n``, ``tms``, ``tdi``, ``tdo``
+Chain in    ``scan_in[0]`` to ``scan_in[15]``
+==========  ===================================================================
+
+The partition's 641 pins are all on its south edge on M5, column pins west
+of record pins, and the top reaches them in the channels. They matter to the
+chip team only through the partition's own views.
+
+
+Bumps and supply current
+========================
+
+The bumps stand on a 50 um pitch with VDD and VSS in a checkerboard
+(``flow/bev_pool/bumps.tcl``): 15 columns centred on the die, the first at
+x = 48.52 um, and 8 rows over the whole height, the first at y = 24.53 um,
+120 bumps of 20 um, 60 a net. The south-west bump is VDD. The column count is
+odd so that one column stands on the middle partitions' centre line. Each
+pad lands on every M9 strap of its own net beneath it (2 um straps every
+6 um).
+
+The currents below are the run's power at the 0.7 V supply that the IR
+analysis uses. The workload run streams all six cameras, and its power is
+taken at TT. The peak case of the specification is 1.25 times the workload.
+The macros count with the specification's planning figures, and their model
+is typical only, so the currents are estimates.
+
+===============  ==========  =======  ============  =========================
+Case             Power (mW)  Per net  Per bump      Run
+===============  ==========  =======  ============  =========================
+Workload, func   544.3       778 mA   13.0 mA       bev_pool-signoff-full-4
+1.25 x workload  680.4       972 mA   16.2 mA       derived from the above
+Shift            274.2       392 mA   6.5 mA        bev_pool-shift-ir-3
+===============  ==========  =======  ============  =========================
+
+Each partition draws 88.1 mW in the workload (run partition-signoff-full-6)
+and 44.2 mW in shift (run partition-shift-ir-1). The per-bump figures are
+averages. The solver's current in each bump is not reported by any of our
+scripts, so the spread between bumps is a gap.
+
+The drop limit of 3% at the peak is 2.4% at the workload's power, shared as
+1.6% for the top and 0.8% for a partition. The partition reads 0.43% (run
+partition-signoff-full-6) and the top 1.26% VDD and 1.31% VSS (run
+bev_pool-signoff-full-4), and 0.63% and 0.66% in shift (run
+bev_pool-shift-ir-3).
+
+
+Clocks
+======
+
+================================  ========  ===================  ================================
+Pin                               Period    Waveform             Mode
+================================  ========  ===================  ================================
+``clk``                           740.7 ps  50% duty             func, the core clock
+``pclk``                          10 ns     50% duty             func, asynchronous to ``clk``
+``tck``                           20 ns     50% duty             both, asynchronous to both
+``shift_clk0`` to ``shift_clk2``  5 ns      0.25 ns high pulses  shift, stagger groups 0, 1 and 2
+================================  ========  ===================  ================================
+
+Both levels count their port budgets from the mean clock arrival at their own
+registers. For the SoC this means that the engine's registers are clocked
+later than its ``clk`` pin by the insertion delay below, so the SoC's tree must
+reach the pin early by that amount to line the engine's registers up with its
+neighbours'. The top does the same for each partition's ``clk`` pin.
+
+==============================  ========  ========  ========  ==========================
+Mean arrival at the registers   SS (ps)   TT (ps)   FF (ps)   Run
+==============================  ========  ========  ========  ==========================
+``clk`` at the top              463.1     358.0     298.4     bev_pool-signoff-full-4
+``pclk`` at the top             486.0     354.1     284.9     bev_pool-signoff-full-4
+``tck`` at the top              129.3     96.4      77.7      bev_pool-signoff-full-4
+``shift_clk0`` at the top       477.6     365.8     302.8     bev_pool-signoff-full-4
+``clk`` inside a partition      240.0     180.1     146.0     the partition's timing views
+==============================  ========  ========  ========  ==========================
+
+The top has no registers of its own on ``shift_clk1`` and ``shift_clk2``,
+whose registers all lie in the partitions, so these two latencies are read
+only from the flat edge-offset check and are not listed here (a gap).
+
+Every clock has 25 ps setup and 8 ps hold uncertainty and 5% OCV. The
+sign-off command times setup and hold at SS, TT and FF, and the
+specification's setup target is at SS.
+
+
+Port budgets
+============
+
+The budgets are those of the constraints in ``constraints/``, in func mode
+unless stated. Every input is taken as driven by a BUFx4 and every output
+sees 5 fF.
+
+=====================================  ==========  ===================  ===================
+Ports                                  Clock       Input delay (max)    Output delay (max)
+=====================================  ==========  ===================  ===================
+Column stream (``s_col_*``)            ``clk``     300 ps               300 ps
+Record stream (``m_rec_*``)            ``clk``     400 ps               400 ps
+APB (``p*``) and ``irq``               ``pclk``    5 ns                 5 ns
+JTAG (``tms``, ``tdi``, ``tdo``)       ``tck``     8 ns                 8 ns
+``scan_in``, ``scan_out`` in func      ``clk``     100 ps               100 ps
+Every port in shift                    shift clk   2 ns                 2 ns
+=====================================  ==========  ===================  ===================
+
+Every minimum delay is 0. In shift, ``scan_in`` counts from ``shift_clk2`` and
+every other port from ``shift_clk0``. The exceptions at the pins are:
+
+* ``rst_n`` reaches only its synchronizer, bounded to 740.7 ps with no hold check.
+* ``trst_n`` is bounded to 10 ns with no removal check, since the tester
+  releases it with ``tck`` stopped.
+* ``irq`` is a level from a ``clk`` register, bounded to 10 ns, and the SoC
+  must synchronize it.
+
+The constraints take their port reference from a procedure of the sign-off command
+(``at_mean_arrival``), so an SDC for another timer needs that reference
+written out as a latency. It is not yet shown that the hand-off SDC does so,
+which we list as a gap.
+
+
+Resets
+======
+
+All three resets are active low and asserted asynchronously. ``rst_n`` is
+released through a synchronizer on ``clk``, so ``clk`` and ``pclk`` must run
+while it is low. The specification sets no order between the resets, and each
+can be asserted alone with the effects that it lists.
+
+===========  ==========  ============================  ============================================
+Reset        Domain      Minimum low time              Note
+===========  ==========  ============================  ============================================
+``rst_n``    core        16 ``clk`` cycles (11.85 ns)  assumes ``pclk`` at 100 MHz
+``presetn``  APB side    4 ``pclk`` cycles (40 ns)
+``trst_n``   TAP         2 ``tck`` cycles (40 ns)      ``tck`` running while low, stopped at release
+===========  ==========  ============================  ============================================
+
+With a slower ``pclk``, ``rst_n`` must stay low for one ``pclk`` period plus two
+``clk`` cycles. The stream handshakes (``s_col_tready``, ``m_rec_tvalid``) fall
+no later than the fourth ``clk`` edge at which ``rst_n`` is low, and an APB
+access that starts within 4 ``pclk`` cycles after ``rst_n`` rises can still end
+with PSLVERR. After a core reset every partition is disabled, so software
+loads the angle tables and then enables the partitions. The full rules are in
+*BEV pooling engine specification*, Resets.
+
+
+Test mode
+=========
+
+In shift, ``test_mode`` is held at 1 and ``scan_en`` at 1, and each stagger
+group takes its own shift clock. ``test_mode`` also blocks the macros' chip
+enables, so shift never writes a macro. The tester drives the three shift
+clocks at 200 MHz as pulses 0.25 ns high:
+
+=====  =============================  ========  ========
+Group  Members                        Rising    Falling
+=====  =============================  ========  ========
+0      top, ``u_part0``, ``u_part3``  0         0.25 ns
+1      ``u_part1``, ``u_part4``       1.667 ns  1.917 ns
+2      ``u_part2``, ``u_part5``       3.333 ns  3.583 ns
+=====  =============================  ========  ========
+
+Every edge of one group must stay at least 1.2 ns from every edge of another
+at every corner, to limit the tester's peak current.
+
+There are 16 chains. Chain j (0 to 7) runs from ``scan_in[j]`` through
+``u_part2``, ``u_part1``, ``u_part0`` and top segment j to ``scan_out[j]``, and
+chain 8 + j runs through ``u_part5``, ``u_part4``, ``u_part3`` and top segment
+8 + j. Data therefore always moves from a later group to an earlier one, and
+the offset adds to hold. Each partition chain holds 1,097 or 1,098 flops and
+each engine chain 4,389 to 4,393 flops (run final-sims-2). A chain of odd
+length comes out inverted, because the scan flop has only an inverted output.
+The exact length and polarity of each chain are in the flow's chain files,
+which are not among the hand-off views (a gap). The TAP and the reset
+synchronizers are off the chains.
+
+Only shift is timed. Capture pulses reach the groups at the same offsets, so
+a pattern set must treat each group as a separate capture clock. No pattern
+set or capture timing is delivered with the engine.
+
+
+Memory BIST
+===========
+
+BIST runs March C- on the 13 macros of every partition, in func mode
+(``test_mode`` and ``scan_en`` low). It can be started from APB or from the
+TAP, and a start is refused unless BIST is idle and every partition reads
+``ENABLE`` = 0 and ``DRAINED`` = 1.
+
+=====  ======================================================================
+Port   Sequence
+=====  ======================================================================
+APB    Write 1 to ``MBIST_CTRL.START`` (0x3018). A refused start ends with
+       PSLVERR. Poll ``MBIST_STATUS`` (0x301C) until RUNNING falls, then read
+       DONE, FAIL and the six partition FAIL bits [13:8].
+TAP    Load instruction 0x8 (MBIST) and shift the 16-bit data register with
+       bit 0 (START) at 1, after a 0 if START was already high. Capture
+       gives RUNNING, DONE, FAIL, REFUSED and the partition FAIL bits
+       [10:5], up to two ``tck`` cycles behind the core.
+=====  ======================================================================
+
+A run takes at least 1,920 ``clk`` cycles, and the bench saw DONE 2,078 cycles
+after the start (run final-sims-2). BIST leaves every macro holding zeros, so
+software reloads the angle tables afterwards. BIST passes in simulation on the
+final netlists of both levels (run final-sims-2), and a macro model with a
+stuck bit fails it on the routed netlists (run final-sims-1).
+
+
+Hand-off views
+==============
+
+``make handoff`` gathers the views of each level under
+``build/handoff/<level>/``, with ``<level>`` either ``bev_partition`` or
+``bev_pool``.
+
+=========  ==========================================  ==================================================
+View       Corner or mode                              Note
+=========  ==========================================  ==================================================
+GDS        none                                        The top's includes the six partitions
+LEF        none                                        Outline, pins and blockages
+Liberty    SS (0.63 V, 100 C), TT (0.7 V, 25 C),       Macro timing is typical only, so slack on paths
+           FF (0.77 V, 0 C)                            through a macro is an estimate at SS and FF
+Netlist    none                                        Final routed netlist, with the scan chains
+SPEF       SS, TT, FF                                  The run reads the same wire capacitance (267.7 pF)
+                                                       at all three corners (bev_pool-signoff-full-3)
+SDC        func, shift                                 See Port budgets for the port reference
+=========  ==========================================  ==================================================
+
+``make reports`` writes short excerpts of the last sign-off into
+``build/reports/``: shift-mode hold by group crossing, static IR drop with a
+drop map of the top, the shift edge offsets and the BIST runs.
+
+
+Known limits
+============
+
+The partition passes sign-off (run partition-signoff-full-6). The top does
+not, and these items are open in ``signoff/pending``:
+
+=================================  ==========================================  =========================
+Item                               Figure                                      Run
+=================================  ==========================================  =========================
+Setup at SS                        -24.9 ps, 15 ends, from the upper            bev_pool-signoff-full-7
+                                   partitions' outputs (``col_free``,
+                                   ``rec_tvalid``, ``rec_tlast``) into the
+                                   strip
+Setup in the flow's final report   -14.1 ps at SS, ``m_rec_tready`` to the     bev_pool-final-14
+                                   record port's slice
+Flat timing                        -18.9 ps func setup at SS, the same path    flat-timing-4
+Shift arrival spread, SS           203.8 ps against the plan's 0.2 ns          edge-offsets-4
+=================================  ==========================================  =========================
+
+For the chip team this means the following. Paths that leave the upper
+partitions and cross the lower ones to the strip are 25 ps short at SS, so
+the engine as delivered meets 1.35 GHz at TT and FF but not at SS. The
+record port meets its 400 ps budgets in sign-off, with little to spare. The
+shift pulses keep 1.2 ns between groups at every corner (1,228.9 ps at SS),
+but the arrival spread at SS is 3.8 ps over the plan's 0.2 ns. The static
+drop meets the top's share with 0.29 points to spare.
+
+Two further limits are not in sign-off. The four-state reset check leaves
+``pready`` and ``pslverr`` unknown on the netlists when ``rst_n`` is released
+before ``presetn``: the bridge's core side leaves reset while its request
+synchronizer still holds unknown samples of the APB side. In real values
+this is a race that could start one spurious core access at power-on, so
+``presetn`` should be released first; the check lists the run as a miss. The
+macros have a typical timing model and planning power figures, so every
+figure through a macro is an estimate.
