@@ -53,3 +53,30 @@ Shift hold at SS / FF (ps)          -141.9      met         met
 IR drop VDD / VSS (%)               7.59/6.21   1.26/1.31   not run
 Slew over the limit (pins)          0           2           4
 ==================================  ==========  ==========  ==========
+
+bev_pool-signoff-full-7 (layout bev_pool-final-14)
+--------------------------------------------------
+
+29 checks pass, slack alone fails::
+
+  fail setup/func/SS: -0.024855 ns, u_part5/col_free to u_col_dist.free_local[5]; 15 of 38320 endpoints miss, by 0.1728 ns in all
+  pass drop/VDD: 1.2576 %, 8.8 mV at u_part3
+  pass drop/VSS: 1.3117 %, 9.18 mV at u_part5
+
+Hold is met at every corner in both modes (+1.1 ps worst), the slew at the
+upper pins is within its limit, and drc, lvs, routing, clocks, gatesim and
+the partition's level pass. The run was made with ``--record``, so
+``runs/signoff.csv`` holds its figures. The excerpts in ``runs/reports``
+(``make reports`` at commit 8d838af, whose layout scripts equal 01ce00b's)
+come from this run, the partition's run partition-signoff-full-6, the shift
+IR runs bev_pool-shift-ir-3 and partition-shift-ir-1, edge-offsets-4 and
+the BIST runs of final-sims-3; the fault run there is on the synthesized
+netlists.
+
+==================================  ==========  ==========  ==========  ==========
+Figure                              full-4      full-5      full-6      full-7
+==================================  ==========  ==========  ==========  ==========
+Setup at SS (ps)                    -46.5       -40.1       -65.4       -24.9
+Ends below zero                     15          27          19          15
+Slew over the limit (pins)          2           4           0           0
+==================================  ==========  ==========  ==========  ==========

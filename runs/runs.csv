@@ -76,3 +76,4 @@ bev_pool-final-14,detailed route,-14.1,,10.4,,0,
 bev_pool-place-16,placement,-261.6,-100241.3,7.6,,not routed,
 bev_pool-place-17,placement,-344.9,-129631.7,-1.8,,not routed,
 bev_pool-place-18,clock tree,-692.4,-248361.7,1.9,,not routed,
+bev_pool-signoff-full-7,whole sign-off,-24.9,-172.8,1.1,,0,
