@@ -67,7 +67,9 @@ early: place-partition place-pool
 
 # Setup and hold against the open items, each level as routed
 PARTITION_FINAL_REPORT := $(PARTITION_WORK)/logs/asap7/$(PARTITION)/base/6_report.json
-POOL_FINAL_REPORT := $(POOL_WORK)/logs/asap7/$(POOL)/base/6_report.json
+# The top's routed figures come from its own final timing on OpenROAD's
+# extraction (flow/bev_pool/final_timing.tcl), not from the flow's report.
+POOL_FINAL_REPORT = $(POOL_FINAL_TIMING)
 
 stage-slack: views-partition final-pool
 	bash checks/stage_slack.sh bev_partition routed $(PARTITION_FINAL_REPORT)

@@ -423,43 +423,65 @@ $(POOL_RESULTS)/5_3_fillcell.odb: $(POOL_STAMPS)/route
 route-pool: $(POOL_RESULTS)/5_3_fillcell.odb
 
 # ECO on the routed top
-# The script extracts the routed wires, repairs the last func setup misses,
-# repairs hold in shift with func setup in view, and routes the edits. Its database is the routed one that
-# the final stage reads. Setup and hold of the database before and after,
-# in both modes at every corner, go into one report.
-# The margin is the most by which this timing read hold better than sign-off
-# on the same layout, 13 ps at SS, at the APB bridge's registers and the
-# chain inputs (run bev_pool-signoff-full-3). Every other end read within
-# 5.6 ps of sign-off, and the only one of them that close to zero in shift,
-# a valid flag in the record merge, read 0.5 ps worse here than there, so
-# they take no margin. The chain inputs add 6 ps, by which flat timing reads
-# hold inside a partition worse than its view does.
-POOL_ECO_HOLD_MARGIN := 13
+# A first step takes the strip's own logic out of the channels and routes
+# it again (eco_strip.tcl). Three timing rounds follow (eco_shift_hold.tcl):
+# each extracts the routed wires, repairs the last func setup misses,
+# repairs hold in shift with func setup in view, and routes the edits. Each
+# round sees the last one's edits routed: the second changed 87 nets, and
+# left one end 1.5 ps short that the third takes (run bev_pool-final-20).
+# The last round's database is the routed one that the final stage reads.
+# Setup and hold of the database before and after, in both modes at every
+# corner, go into one report.
+# Hold margins. With the router's own extraction, this timing read hold up to
+# 13 ps better than sign-off at the APB bridge's registers and the chain
+# inputs (run bev_pool-signoff-full-3), and 11 ps better at the partitions'
+# column pins (bev_pool-signoff-full-4). The ECO now times OpenROAD's
+# extraction, as sign-off does, which read setup within 2 ps of sign-off on
+# the same layout (bev_pool-extraction-1), so those ends keep 5 ps and the
+# partitions' pins 4 ps for what is left. The chain inputs add 6 ps, by which
+# flat timing reads hold inside a partition worse than its view does.
+POOL_ECO_HOLD_MARGIN := 5
 POOL_ECO_CHAIN_MARGIN := 6
-# Setup repair aims 5 ps above zero. The flow's final timing read 6.6 ps
-# worse than sign-off on the layout of bev_pool-signoff-full-3, so the margin
-# is for the changed wires, whose routes the repair only estimates.
+# Setup repair aims 15 ps above zero, for the changed wires, whose routes the
+# repair only estimates. The second round sees them routed.
 POOL_ECO_SETUP_MARGIN := 15
-# Hold into the partitions' pins read 11 ps worse at sign-off than in this
-# timing (bev_pool-signoff-full-4), so those ends take 12 ps in func.
-POOL_ECO_PARTITION_MARGIN := 12
-# Long wires read 20 to 25% slower at sign-off, and the slew at the upper
-# row's pins 1.8 times larger (bev_pool-signoff-full-5). An upper pin whose
-# driver stands more than 100 um below the partition gets a buffer beside it.
-POOL_ECO_NET_DERATE := 1.25
+POOL_ECO_PARTITION_MARGIN := 4
+# The slew at the upper row's pins read 1.8 times larger at sign-off than
+# the router's own extraction had it (bev_pool-signoff-full-5). An upper pin
+# whose driver stands more than 100 um below the partition gets a buffer
+# beside it.
 POOL_ECO_PIN_REACH := 100
+# A register that still misses setup after the repair takes its clock later
+# by buffers until its setup reaches 10 ps, while what it launches and its
+# hold keep 20 ps.
+POOL_ECO_SKEW_KEEP := 10
+POOL_ECO_ROUNDS := 3
+# A crossing of a lower partition whose load sees more than 280 ps takes the
+# wide rule; 47 of 1,896 crossings read over 250 ps and four over the cells'
+# 320 ps limit (run bev_pool-final-22).
+POOL_ECO_CROSSING_REACH := 100
+POOL_ECO_CROSSING_SLEW := 280
 POOL_ECO_CORNERS := slow typical fast
 POOL_ECO_TIMING := $(POOL_ORFS_REPORTS)/5_4_eco_timing.rpt
+# OpenROAD extracts the routed top for the ECO and the final parasitics, as
+# sign-off does (extract.tcl says why), on 4 threads.
+POOL_EXTRACT_RUN := openroad -threads 4 -no_init -no_splash -exit
+POOL_EXTRACT_INPUTS := $(POOL_FLOW)/extract.tcl $(POOL_FLOW)/extract_routed.tcl
 POOL_ECO_INPUTS := $(POOL_STAMPS)/route \
   $(POOL_FLOW)/eco_shift_hold.tcl \
+  $(POOL_FLOW)/eco_strip.tcl \
+  $(POOL_FLOW)/eco_edits.tcl \
+  $(POOL_FLOW)/eco_route.tcl \
   $(POOL_FLOW)/eco_parasitics.tcl \
+  $(POOL_EXTRACT_INPUTS) \
   $(POOL_FLOW)/eco_timing.tcl \
   $(POOL_FUNC_SDC) \
   $(POOL_SHIFT_SDC)
 POOL_ECO_SETTINGS = $(POOL_LAYOUT_SETTINGS) $(POOL_ECO_HOLD_MARGIN) $(POOL_ECO_CHAIN_MARGIN) \
-  $(POOL_ECO_SETUP_MARGIN) $(POOL_ECO_PARTITION_MARGIN) $(POOL_ECO_NET_DERATE) $(POOL_ECO_PIN_REACH) \
+  $(POOL_ECO_SETUP_MARGIN) $(POOL_ECO_PARTITION_MARGIN) $(POOL_ECO_PIN_REACH) $(POOL_ECO_SKEW_KEEP) $(POOL_ECO_ROUNDS) $(POOL_ECO_CROSSING_REACH) $(POOL_ECO_CROSSING_SLEW) $(POOL_EXTRACT_RUN) \
   $(POOL_ECO_CORNERS)
-POOL_ECO_RUN = $(POOL_RUN_ORFS) CORNERS='$(POOL_ECO_CORNERS)' TYPICAL_LIB_FILES='$(POOL_TYPICAL_LIBS)'
+POOL_ECO_RUN = $(POOL_RUN_ORFS) CORNERS='$(POOL_ECO_CORNERS)' TYPICAL_LIB_FILES='$(POOL_TYPICAL_LIBS)' \
+  POOL_EXTRACT_RUN='$(POOL_EXTRACT_RUN)'
 
 # Timing of one database in one mode: database, label, mode, SDC
 define pool_eco_timing
@@ -477,27 +499,39 @@ $(POOL_RESULTS)/5_route.odb: $(POOL_STAMPS)/eco
 	rm -f $(POOL_ECO_TIMING)
 	$(call pool_eco_timing,5_3_fillcell.odb,before,func,$(POOL_FUNC_SDC))
 	$(call pool_eco_timing,5_3_fillcell.odb,before,shift,$(POOL_SHIFT_SDC))
-	$(POOL_ECO_RUN) run RUN_SCRIPT=$(abspath $(POOL_FLOW)/eco_shift_hold.tcl) \
-	  POOL_ECO_HOLD_MARGIN=$(POOL_ECO_HOLD_MARGIN) POOL_ECO_CHAIN_MARGIN=$(POOL_ECO_CHAIN_MARGIN) \
-	  POOL_ECO_SETUP_MARGIN=$(POOL_ECO_SETUP_MARGIN) POOL_ECO_PARTITION_MARGIN=$(POOL_ECO_PARTITION_MARGIN) \
-	  POOL_ECO_NET_DERATE=$(POOL_ECO_NET_DERATE) POOL_ECO_PIN_REACH=$(POOL_ECO_PIN_REACH) \
-	  > $(POOL_ORFS_REPORTS)/5_4_eco.log 2>&1 || { tail -20 $(POOL_ORFS_REPORTS)/5_4_eco.log; exit 1; }
+	$(POOL_ECO_RUN) run RUN_SCRIPT=$(abspath $(POOL_FLOW)/eco_strip.tcl) \
+	  ECO_INPUT=5_3_fillcell.odb ECO_OUTPUT=5_4_eco_0.odb \
+	  > $(POOL_ORFS_REPORTS)/5_4_eco_0.log 2>&1 || { tail -20 $(POOL_ORFS_REPORTS)/5_4_eco_0.log; exit 1; }
+	@grep '^eco:' $(POOL_ORFS_REPORTS)/5_4_eco_0.log
+	for round in $$(seq 1 $(POOL_ECO_ROUNDS)); do \
+	  output=5_4_eco_$$round.odb; \
+	  if [ $$round -eq $(POOL_ECO_ROUNDS) ]; then output=5_route.odb; fi; \
+	  $(POOL_ECO_RUN) run RUN_SCRIPT=$(abspath $(POOL_FLOW)/eco_shift_hold.tcl) \
+	    ECO_INPUT=5_4_eco_$$((round - 1)).odb ECO_OUTPUT=$$output \
+	    POOL_ECO_HOLD_MARGIN=$(POOL_ECO_HOLD_MARGIN) POOL_ECO_CHAIN_MARGIN=$(POOL_ECO_CHAIN_MARGIN) \
+	    POOL_ECO_SETUP_MARGIN=$(POOL_ECO_SETUP_MARGIN) POOL_ECO_PARTITION_MARGIN=$(POOL_ECO_PARTITION_MARGIN) \
+	    POOL_ECO_PIN_REACH=$(POOL_ECO_PIN_REACH) POOL_ECO_SKEW_KEEP=$(POOL_ECO_SKEW_KEEP) \
+	    POOL_ECO_CROSSING_REACH=$(POOL_ECO_CROSSING_REACH) POOL_ECO_CROSSING_SLEW=$(POOL_ECO_CROSSING_SLEW) \
+	    > $(POOL_ORFS_REPORTS)/5_4_eco_$$round.log 2>&1 \
+	    || { tail -20 $(POOL_ORFS_REPORTS)/5_4_eco_$$round.log; exit 1; }; \
+	  grep '^eco:' $(POOL_ORFS_REPORTS)/5_4_eco_$$round.log; \
+	done
 	$(POOL_RUN_ORFS) do-5_route.sdc
 	$(call pool_eco_timing,5_route.odb,after,func,$(POOL_FUNC_SDC))
 	$(call pool_eco_timing,5_route.odb,after,shift,$(POOL_SHIFT_SDC))
-	@grep '^eco:' $(POOL_ORFS_REPORTS)/5_4_eco.log
 	@cat $(POOL_ECO_TIMING)
 
 .PHONY: eco-pool
 eco-pool: $(POOL_RESULTS)/5_route.odb
 
-# Final database, DEF, netlist, GDS and parasitics
+# Final database, DEF, netlist, GDS, parasitics and timing
 # KLayout merges the partition's GDS into the top's. The parasitics serve
 # flat timing of the whole engine.
 POOL_FINAL := $(POOL_BUILD)/final
+POOL_FINAL_TIMING := $(POOL_FINAL)/timing.json
 
 $(POOL_STAMPS)/final: FORCE | $(POOL_RESULTS)/5_route.odb
-	$(call content_stamp,$(POOL_STAMPS)/eco $(PARTITION_FINAL)/$(PARTITION).gds $(POOL_FLOW)/final_report.tcl $(POOL_FLOW)/parasitics.tcl,$(POOL_LAYOUT_SETTINGS))
+	$(call content_stamp,$(POOL_STAMPS)/eco $(PARTITION_FINAL)/$(PARTITION).gds $(POOL_FLOW)/final_report.tcl $(POOL_FLOW)/parasitics.tcl $(POOL_FLOW)/final_timing.tcl $(POOL_EXTRACT_INPUTS),$(POOL_LAYOUT_SETTINGS) $(POOL_EXTRACT_RUN))
 
 $(POOL_FINAL)/$(POOL).def: $(POOL_STAMPS)/final
 	$(POOL_RUN_ORFS) do-finish do-gds
@@ -505,9 +539,13 @@ $(POOL_FINAL)/$(POOL).def: $(POOL_STAMPS)/final
 	cp $(POOL_RESULTS)/6_final.def $(POOL_FINAL)/$(POOL).def
 	cp $(POOL_RESULTS)/6_final.v $(POOL_FINAL)/$(POOL).v
 	cp $(POOL_RESULTS)/6_final.gds $(POOL_FINAL)/$(POOL).gds
-	$(POOL_RUN_ORFS) run RUN_SCRIPT=$(abspath $(POOL_FLOW)/parasitics.tcl) \
+	$(POOL_RUN_ORFS) run RUN_SCRIPT=$(abspath $(POOL_FLOW)/parasitics.tcl) POOL_EXTRACT_RUN='$(POOL_EXTRACT_RUN)' \
 	  POOL_FINAL_DIR=$(abspath $(POOL_FINAL)) > $(POOL_FINAL)/parasitics.log 2>&1 \
 	  || { tail -20 $(POOL_FINAL)/parasitics.log; exit 1; }
+	$(POOL_ECO_RUN) run RUN_SCRIPT=$(abspath $(POOL_FLOW)/final_timing.tcl) \
+	  POOL_FINAL_DIR=$(abspath $(POOL_FINAL)) POOL_FINAL_TIMING=$(abspath $(POOL_FINAL_TIMING)) \
+	  > $(POOL_FINAL)/timing.log 2>&1 || { tail -20 $(POOL_FINAL)/timing.log; exit 1; }
+	@grep '^final timing:' $(POOL_FINAL)/timing.log
 
 .PHONY: final-pool
 final-pool: $(POOL_FINAL)/$(POOL).def

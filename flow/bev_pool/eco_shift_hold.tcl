@@ -1,16 +1,19 @@
-# Routed ECO on the top: func setup, then hold in shift
+# Routed ECO on the top, timing rounds: func setup, then hold in shift
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 
-# The router's database with its filler cells. The repaired one is written
-# as 5_route.odb, which the final stage reads.
-read_db $::env(RESULTS_DIR)/5_3_fillcell.odb
+# The stage runs this script three times, after eco_strip.tcl has taken the
+# strip's logic out of the channels. The first round reads that step's
+# database, and each later one the last one's, so that it repairs what the
+# last left on wires that are routed and extracted, not estimated. The last
+# round writes 5_route.odb, which the final stage reads.
+read_db $::env(RESULTS_DIR)/$::env(ECO_INPUT)
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
 
-set spef_file $::env(OBJECTS_DIR)/5_4_eco_routed.spef
+set spef_file $::env(OBJECTS_DIR)/[file rootname $::env(ECO_OUTPUT)].spef
 source $::env(POOL_FLOW)/eco_parasitics.tcl
 read_spef -name routed $spef_file
 
@@ -35,11 +38,11 @@ read_sdc $::env(POOL_SHIFT_SDC_FILE)
 set_propagated_clock [all_clocks]
 
 # Hold margins
-# Two kinds of end read hold better here than at sign-off: the APB bridge's
-# registers, which take shift_clk0 through both clk's and pclk's trees, and
-# the chain inputs, which end inside u_part2 and u_part5 where flat timing
-# reads worse still. They get the margin as extra hold uncertainty on top of
-# the SDC's 8 ps, in shift alone and for the repair only.
+# The APB bridge's registers, which take shift_clk0 through both clk's and
+# pclk's trees, and the chain inputs, which end inside u_part2 and u_part5
+# where flat timing reads worse still, get POOL_ECO_HOLD_MARGIN as extra hold
+# uncertainty on top of the SDC's 8 ps, in shift alone and for the repair
+# only, and the chain inputs POOL_ECO_CHAIN_MARGIN more.
 set bridge_clock_pins {}
 foreach pin [all_registers -clock_pins] {
   if {[string match u_apb_bridge.* [get_full_name $pin]]} {
@@ -52,9 +55,8 @@ set_clock_uncertainty -hold [expr {$bridge_uncertainty + $::env(POOL_ECO_CHAIN_M
 puts "eco: hold margin on [llength $bridge_clock_pins] bridge registers and the chain inputs"
 
 # Hold into the partitions in func
-# Sign-off read hold at the partitions' column pins 11 ps worse than this
-# timing did (bev_pool-signoff-full-4), so the partitions' clock pins take
-# that margin in func too, for the repair only.
+# The partitions' clock pins take POOL_ECO_PARTITION_MARGIN in func, for the
+# repair only (the flow's settings say why).
 set_mode func
 set partition_clock_pins [get_pins u_part*/clk]
 set_clock_uncertainty -hold [expr {8 + $::env(POOL_ECO_PARTITION_MARGIN)}] $partition_clock_pins
@@ -67,43 +69,10 @@ foreach scene [sta::scenes] {
 
 # Filler cells out
 remove_fillers
-
 # Layout before the edits
-# A net is known by its pins' instances, masters and places, so that every
-# net whose pins the edits change or move is found again afterwards.
-proc net_pins {net} {
-  set pins {}
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] \
-      [$inst getLocation] [$inst getOrient]]
-  }
-  lsort $pins
-}
-
-set pins_before [dict create]
-foreach net [$block getNets] {
-  if {![$net isSpecial]} {
-    dict set pins_before [$net getName] [net_pins $net]
-  }
-}
-set masters_before [dict create]
-foreach inst [$block getInsts] {
-  dict set masters_before [$inst getName] [list [[$inst getMaster] getName] [$inst getPlacementStatus]]
-}
-
-# Margins for the long wires
-# Sign-off read paths on long wires about 40 ps slower than this timing, all
-# of them wires that cross the strip or a lower partition (into the FIFO
-# counters from the upper row, scan_in[8] into u_part5, FIFO 5 into the last
-# stage's arbitration), and the slew at u_part4's column pins at 0.253 ns
-# where this timing read 0.139 (bev_pool-signoff-full-5). For the repairs
-# alone, data net delays count late by POOL_ECO_NET_DERATE more in func, and the
-# upper partitions' input pins get buffers of their own.
-set_mode func
-set_timing_derate -late -data [expr {1.05 * $::env(POOL_ECO_NET_DERATE)}] -net_delay
-set_mode shift
-
+source $::env(POOL_FLOW)/eco_edits.tcl
+set moved [dict create]
+set rules_changed [dict create]
 
 # Setup repair in func, slew, then hold repair
 # The last few setup misses and the slew on long wires to the upper row's
@@ -145,71 +114,143 @@ foreach camera {3 4 5} {
 }
 puts "eco: $pin_buffers buffers at the upper row's input pins"
 
-repair_timing -setup -setup_margin $::env(POOL_ECO_SETUP_MARGIN) -verbose
+# Useful skew at the last setup misses
+# A register whose D still misses setup after the repair, or keeps less than
+# POOL_ECO_SKEW_KEEP ps, where nothing
+# more is left to size (an upper partition's record valid through the FIFO
+# count's adders into its ready flag, run bev_pool-final-17), takes its clock
+# later through up to three buffers beside its clock pin, until its setup
+# reaches POOL_ECO_SKEW_KEEP ps, as long as the paths that it launches and
+# its hold in func keep twice that before each buffer. Only a miss of up to
+# three times that takes it, only registers of the top, and no register on
+# a port path, whose clock sign-off keeps near its group's mean arrival.
+proc worst_slack {args} {
+  set worst 1e9
+  foreach path [find_timing_paths {*}$args -group_path_count 1 -endpoint_path_count 1] {
+    set worst [expr {min($worst, [get_property $path slack])}]
+  }
+  return $worst
+}
+proc register_pin {inst name} {
+  foreach pin [get_pins -of_objects $inst] {
+    if {[get_property $pin lib_pin_name] eq $name} {
+      return $pin
+    }
+  }
+  return ""
+}
+proc port_register {inst} {
+  foreach pin [get_pins -of_objects $inst] {
+    set nets [get_nets -quiet -of_objects $pin]
+    if {[llength $nets] && [llength [get_ports -quiet -of_objects $nets]]} {
+      return 1
+    }
+  }
+  return 0
+}
+proc skew_last_misses {from_partitions} {
+  set_mode func
+  set keep $::env(POOL_ECO_SKEW_KEEP)
+  set skewed 0
+  foreach path [find_timing_paths -path_delay max -slack_max $keep -group_path_count 100 -endpoint_path_count 1] {
+    set end [get_property $path endpoint]
+    set inst [get_cells -of_objects $end]
+    if {[get_property $end lib_pin_name] ne "D" || [string match u_part* [get_full_name $inst]]
+        || [port_register $inst] || [get_property $path slack] < -3 * $keep} {
+      continue
+    }
+    if {$from_partitions && ![string match u_part*/* [get_full_name [get_property $path startpoint]]]} {
+      continue
+    }
+    set clock_pin [register_pin $inst CLK]
+    if {$clock_pin eq ""} {
+      continue
+    }
+    for {set added 0} {$added < 3} {incr added} {
+      set setup [worst_slack -path_delay max -to $end]
+      set launched [worst_slack -path_delay max -from $clock_pin]
+      set hold [worst_slack -path_delay min -to $end]
+      if {$setup >= $keep || $launched < 2 * $keep || $hold < 2 * $keep} {
+        break
+      }
+      set box [[sta::sta_to_db_inst $inst] getBBox]
+      set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+      insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins [list $clock_pin] \
+        -location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]] \
+        -buffer_name skew_buffer -net_name skew_net
+      incr skewed
+    }
+    puts [format "eco: skew %s: %d buffers, setup %.1f ps, launched %.1f ps, hold %.1f ps" \
+      [get_full_name $inst] $added [worst_slack -path_delay max -to $end] \
+      [worst_slack -path_delay max -from $clock_pin] [worst_slack -path_delay min -to $end]]
+  }
+  set_mode shift
+  return $skewed
+}
+
+# Paths from a partition's output cross a lower partition or the channel,
+# and the repair reads a wire that it has changed there up to 20 ps faster
+# than the extraction after routing does (run bev_pool-final-21: FIFO 4's
+# ready flag, repaired to +15 ps and routed at -11.0 ps). Their last misses
+# take the skew first, on the extracted wires, so that the repair leaves
+# those wires alone; every other last miss takes it after the repair.
 repair_design
+
+# Wide rule on the slowest crossings
+# A wire from the strip across a lower partition to the channel between the
+# rows, or back, can have no buffer on its way. Four such wires reached their
+# loads with slews of 326 to 373 ps against the cells' 320 (run
+# bev_pool-final-22), with 43 to 59 fF of wire, where the spine's riser, on
+# its wide rule, reads 23 fF over the same run. A net whose driver and load
+# stand more than POOL_ECO_CROSSING_REACH um apart in y, and whose load sees
+# more than POOL_ECO_CROSSING_SLEW ps, takes the same widths and spacing on M6
+# and M7 and is routed again.
+if {[$block findNonDefaultRule long_wire] eq "NULL"} {
+  create_ndr -name long_wire -width {M6:M7 0.16} -spacing {M6:M7 0.072}
+}
+set_mode func
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] ne "SIGNAL" || [dict exists $rules_changed [$net getName]]} {
+    continue
+  }
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    continue
+  }
+  set driver_y [lindex [[$driver getInst] getLocation] 1]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {$iterm eq $driver || [[$inst getMaster] isBlock]} {
+      continue
+    }
+    set reach [expr {abs([lindex [$inst getLocation] 1] - $driver_y) / double($dbu)}]
+    if {$reach < $::env(POOL_ECO_CROSSING_REACH)} {
+      continue
+    }
+    set pin [sta::find_pin [$inst getName]/[[$iterm getMTerm] getName]]
+    if {[get_property $pin slew_max] > $::env(POOL_ECO_CROSSING_SLEW)} {
+      assign_ndr -ndr long_wire -net [$net getName]
+      dict set rules_changed [$net getName] 1
+      break
+    }
+  }
+}
+set_mode shift
+puts "eco: [dict size $rules_changed] crossings on the wide rule"
+
+puts "eco: [skew_last_misses 1] skew buffers on paths from the partitions"
+repair_timing -setup -setup_margin $::env(POOL_ECO_SETUP_MARGIN) -verbose
+puts "eco: [skew_last_misses 0] skew buffers"
 repair_timing -hold -hold_margin 0 -verbose
 
 # Hold buffers can take setup below zero on paths with little to spare, so
 # setup is repaired once more and hold checked again after it.
 repair_timing -setup -setup_margin $::env(POOL_ECO_SETUP_MARGIN) -verbose
+puts "eco: [skew_last_misses 0] skew buffers"
 repair_timing -hold -hold_margin 0 -verbose
 
 # Hold after the repair
 foreach scene [sta::scenes] {
   report_checks -path_delay min -scenes [$scene name] -group_path_count 1 -format end -digits 1
 }
-
-# Legalization of new and resized cells
-# Every other cell is locked, so that only the edits move.
-set locked {}
-set added 0
-set resized 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $masters_before $name]} {
-    incr added
-    continue
-  }
-  lassign [dict get $masters_before $name] master status
-  if {[[$inst getMaster] getName] ne $master} {
-    incr resized
-  } elseif {$status eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-
-# Wires of changed nets
-set rerouted 0
-foreach net [$block getNets] {
-  if {[$net isSpecial]} {
-    continue
-  }
-  set name [$net getName]
-  if {[dict exists $pins_before $name] && [dict get $pins_before $name] eq [net_pins $net]} {
-    continue
-  }
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-  incr rerouted
-}
-puts "eco: $added cells added, $resized resized, $rerouted nets to route"
-
-# ECO route
-global_route -end_incremental
-detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -verbose 1
-check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log
-
-# Filler cells and supply pins
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement
-
-write_db $::env(RESULTS_DIR)/5_route.odb
+source $::env(POOL_FLOW)/eco_route.tcl
