@@ -15,8 +15,10 @@ team that places the block.
 
 Every measured figure below names the run that made it. The runs are
 recorded in ``runs/``, and the open items stand in ``signoff/pending``. The
-engine is **not signed off** (see Known limits), so the views come from the
-best routed database, that of run bev_pool-final-14.
+engine is **signed off** at both levels (runs partition-signoff-full-6 and
+bev_pool-signoff-full-8), and the views come from the signed-off databases,
+the top's that of run bev_pool-final-23. Two of the project's own checks stay
+open (see Known limits).
 
 
 Outline and layers
@@ -29,7 +31,7 @@ Level              Die (um)          Signal layers  Supply
 ``bev_partition``  252.288 x 162.0   M2 to M6       M5 and M6 straps, pins on M6
 =================  ================  =============  ============================
 
-The top's outline is that of run bev_pool-signoff-full-7 and the partition's
+The top's outline is that of run bev_pool-signoff-full-8 and the partition's
 that of run partition-signoff-full-6. The top builds its mesh on M8 and M9
 over the whole block and joins the partitions from M7, so every layer up to
 M9 is taken and the SoC routes nothing across the block.
@@ -316,29 +318,29 @@ drop map of the top, the shift edge offsets and the BIST runs.
 Known limits
 ============
 
-The partition passes sign-off (run partition-signoff-full-6). The top does
-not, and these items are open in ``signoff/pending``:
+Both levels pass sign-off (runs partition-signoff-full-6 and
+bev_pool-signoff-full-8): the top's setup at SS keeps 14.8 ps and its hold
+10.9 ps in func and shift. Two of the project's own checks are open in
+``signoff/pending``:
 
 =================================  ==========================================  =========================
 Item                               Figure                                      Run
 =================================  ==========================================  =========================
-Setup at SS                        -24.9 ps, 15 ends, from the upper            bev_pool-signoff-full-7
-                                   partitions' outputs (``col_free``,
-                                   ``rec_tvalid``, ``rec_tlast``) into the
-                                   strip
-Setup in the flow's final report   -14.1 ps at SS, ``m_rec_tready`` to the     bev_pool-final-14
-                                   record port's slice
-Flat timing                        -18.9 ps func setup at SS, the same path    flat-timing-4
-Shift arrival spread, SS           203.8 ps against the plan's 0.2 ns          edge-offsets-4
+Flat timing                        -26.1 ps func setup at SS                   flat-timing-6
+                                   (``m_rec_tready`` to the record port's
+                                   slice), -11.0 ps func hold at FF
+                                   (``port_beat`` to ``m_rec_tdata``)
+Shift arrival spread, SS           217.3 ps against the plan's 0.2 ns          edge-offsets-6
 =================================  ==========================================  =========================
 
-For the chip team this means the following. Paths that leave the upper
-partitions and cross the lower ones to the strip are 25 ps short at SS, so
-the engine as delivered meets 1.35 GHz at TT and FF but not at SS. The
-record port meets its 400 ps budgets in sign-off, with little to spare. The
-shift pulses keep 1.2 ns between groups at every corner (1,228.9 ps at SS),
-but the arrival spread at SS is 3.8 ps over the plan's 0.2 ns. The static
-drop meets the top's share with 0.29 points to spare.
+For the chip team this means the following. Flat timing misses only on port
+paths, whose budgets count from the mean clock arrival of the registers; in
+flat timing that mean takes in the partitions' registers too, so the record
+port's budgets deserve a check in the chip's own flat timing. The shift
+pulses keep 1.2 ns between groups at every corner (1,207.4 ps at SS), but
+the arrival spread at SS is 17.3 ps over the plan's 0.2 ns: the latest
+registers of group 0 are the APB bridge's, down pclk's padded tree. The
+static drop meets the top's share with 0.29 points to spare.
 
 Two further limits are not in sign-off. The four-state reset check leaves
 ``pready`` and ``pslverr`` unknown on the netlists when ``rst_n`` is released

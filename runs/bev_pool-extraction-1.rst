@@ -116,3 +116,36 @@ shift hold           +18.4       +17.8       +10.9
 ===================  ==========  ==========  ==========
 
 The router left no violation after the last round.
+
+bev_pool-final-23 adds the wide rule on the nine slowest crossings, after
+bev_pool-slack-22 found four loads over the 320 ps slew limit on the layout
+of bev_pool-final-22 (worst 373 ps at ``rebuffer129815/A``, a 166 um run
+across u_part1 with 59 fF of wire). Its ECO timing reads +15.7 ps setup at
+SS and +11.0 ps hold at FF, and the top's final timing on the same
+extraction (``final_timing.tcl``) equals it.
+
+Sign-off on that layout
+-----------------------
+
+bev_pool-slack-23 (slack and electrical alone) passed both, and the whole
+sign-off bev_pool-signoff-full-8 gave SIGNOFF PASS with 30 checks:
+
+====================  ===========  ===========  ===========
+Figure (ps)           SS           TT           FF
+====================  ===========  ===========  ===========
+func setup            +14.8        +90.9        +135.4
+func hold             +31.9        +18.1        +10.9
+shift setup           +598.6       +645.1       +671.1
+shift hold            +18.8        +19.5        +10.9
+====================  ===========  ===========  ===========
+
+The ECO's own timing read setup at SS 0.9 ps above sign-off and hold at FF
+within 0.1 ps. Static IR drop 1.31%, DRC and LVS pass.
+
+The project's own checks on that layout: flat timing (flat-timing-6) misses
+func setup at SS by 26.1 ps and func hold at FF by 11.0 ps, on port paths
+alone; the shift arrival spread at SS (edge-offsets-6) is 217.3 ps against
+0.2 ns, up from 203.8 ps, with the smallest offset at 1,207.4 ps. The
+latest registers of shift_clk0 are the APB bridge's, 523 to 600 ps down
+pclk's padded tree, and the skewed free_local[5] at 593 ps; the earliest of
+clk's stand at 437 ps. Both stay in ``signoff/pending``.

@@ -77,3 +77,12 @@ bev_pool-place-16,placement,-261.6,-100241.3,7.6,,not routed,
 bev_pool-place-17,placement,-344.9,-129631.7,-1.8,,not routed,
 bev_pool-place-18,clock tree,-692.4,-248361.7,1.9,,not routed,
 bev_pool-signoff-full-7,whole sign-off,-24.9,-172.8,1.1,,0,
+bev_pool-final-15,routed ECO,-39.6,,5.4,,0,
+bev_pool-final-16,routed ECO,-34.9,,5.7,,0,
+bev_pool-final-17,routed ECO,-15.7,,5.4,,0,
+bev_pool-final-18,routed ECO,-4.0,,5.5,,0,
+bev_pool-final-19,routed ECO,-1.5,,5.8,,0,
+bev_pool-final-21,routed ECO,-11.0,,5.7,,0,
+bev_pool-final-22,routed ECO,15.8,,10.9,,0,
+bev_pool-final-23,routed ECO,15.7,,11.0,,0,12341.5
+bev_pool-signoff-full-8,whole sign-off,14.8,0.0,10.9,,0,12341.5
