@@ -519,7 +519,11 @@ The top's own tree, with BUFx24 at the root, reaches its registers in about
 500 ps, so the pins and not the tree set the depth. The 5% derates on 536 ps
 cost a port path about 54 ps of its period, and the shift arrival spread at
 SS grows with the same depth: 179.5 ps at a depth of 507 ps and 203.8 ps at
-536 ps, against the 0.2 ns that the 1.417 ns between groups leaves.
+536 ps, against the 0.2 ns that the 1.417 ns between groups leaves. Timed on
+the extraction that sign-off uses, the signed-off layout reads 217.3 ps
+(run edge-offsets-6): the latest registers of group 0 are the APB bridge's,
+523 to 600 ps down pclk's tree, which is padded to clk's, and the earliest
+of clk's stand at 437 ps. That spread is open.
 
 
 Resets
