@@ -17,6 +17,8 @@ SYNTH_RUN = SYNTH_THREADS=$(SYNTH_THREADS) $(SYNTH) $(SYNTH_SCRIPT)
 PNR_EXE := $(shell command -v laypnr)
 PNR_RUN = $(PNR_EXE) -threads $(PNR_THREADS) -no_init -no_splash -exit
 ORFS_TOOL_ARGS = OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(PNR_THREADS)
+# The router's own commands that the flow's scripts use, as procedures
+export PNR_HOOKS := $(abspath tools/pnr_hooks.tcl)
 
 # Pictures come from OpenROAD itself, which draws and reads the router's DEF.
 VIEW_RUN = QT_QPA_PLATFORM=offscreen openroad -threads 1 -no_init -no_splash -exit
