@@ -11,10 +11,10 @@ proc figure {command pattern} {
   return $value
 }
 set number {(-?[0-9.]+)}
-set setup_worst [figure {report_worst_slack -max -digits 1} "worst slack max $number"]
-set setup_total [figure {report_tns -max -digits 1} "tns max $number"]
-set hold_worst [figure {report_worst_slack -min -digits 1} "worst slack min $number"]
-set hold_total [figure {report_tns -min -digits 1} "tns min $number"]
+set setup_worst [figure {report_worst_slack -max -digits 3} "worst slack max $number"]
+set setup_total [figure {report_tns -max -digits 3} "tns max $number"]
+set hold_worst [figure {report_worst_slack -min -digits 3} "worst slack min $number"]
+set hold_total [figure {report_tns -min -digits 3} "tns min $number"]
 
 # Worst path of a set, printed whole to the report
 proc worst_path {title side args} {
