@@ -118,9 +118,11 @@ ci:
 	  test $$sources_status -eq 0 && test $$layout -eq 0
 
 # Whole sign-off of every level, partition first, then the project's own checks
+# SIGNOFF_WHOLE_FLAGS=--release applies the release bars to both whole runs.
+SIGNOFF_WHOLE_FLAGS ?=
 signoff: views-partition final-pool
-	$(SIGNOFF) run signoff/bev_partition.toml --out build/signoff/bev_partition
-	$(SIGNOFF) run signoff/bev_pool.toml --out build/signoff/bev_pool
+	$(SIGNOFF) run signoff/bev_partition.toml $(SIGNOFF_WHOLE_FLAGS) --out build/signoff/bev_partition
+	$(SIGNOFF) run signoff/bev_pool.toml $(SIGNOFF_WHOLE_FLAGS) --out build/signoff/bev_pool
 	$(SIGNOFF) run signoff/bev_partition_shift.toml --only power,ir --out build/signoff/bev_partition_shift
 	$(SIGNOFF) run signoff/bev_pool_shift.toml --only power,ir --out build/signoff/bev_pool_shift
 	$(MAKE) final-sims

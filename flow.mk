@@ -423,8 +423,10 @@ $(POOL_RESULTS)/5_3_fillcell.odb: $(POOL_STAMPS)/route
 route-pool: $(POOL_RESULTS)/5_3_fillcell.odb
 
 # ECO on the routed top
-# A first step takes the strip's own logic out of the channels and routes
-# it again (eco_strip.tcl). Three timing rounds follow (eco_shift_hold.tcl):
+# A first step strikes the clock's balance again on the routed and extracted
+# wires (eco_clock.tcl). A second takes the strip's own logic out of the
+# channels and routes it again (eco_strip.tcl). Three timing rounds follow
+# (eco_shift_hold.tcl):
 # each extracts the routed wires, repairs the last func setup misses,
 # repairs hold in shift with func setup in view, and routes the edits. Each
 # round sees the last one's edits routed: the second changed 87 nets, and
@@ -461,6 +463,25 @@ POOL_ECO_ROUNDS := 3
 # 320 ps limit (run bev_pool-final-22).
 POOL_ECO_CROSSING_REACH := 100
 POOL_ECO_CROSSING_SLEW := 280
+# Clock balance on the routed wires. Each partition's registers aim 8 ps
+# behind the top's: the shift clock's spread is the partitions' latest falling
+# edge (105 ps behind their mean at SS, derated) over the top's earliest
+# rising one (51 ps ahead of its mean), and the top's latest, a register that
+# takes useful skew, stands 137 ps behind its mean (run edge-offsets-6), so
+# the spread is least with the partitions 8 to 32 ps behind, while flat
+# timing's port budgets want them close. A clock pin's slew (35 ps on the
+# spines) puts the partition's registers 9.8 ps later than its views' ideal
+# edge does (249.8 against 240.0 ps at SS on the partition alone).
+POOL_ECO_PARTITION_LAG := 8
+POOL_ECO_PIN_SLEW_LEAD := 10
+# The clk streams' outputs keep 30 ps more setup for the repair, which with
+# the setup margin puts them 45 ps clear in the top's timing, and 15 ps more
+# hold, for flat timing's reference (eco_shift_hold.tcl says why).
+POOL_ECO_PORT_MARGIN := 30
+POOL_ECO_PORT_HOLD_MARGIN := 15
+# Area the setup repair may spend for a period's worth of slack, as a ratio
+# (eco_shift_hold.tcl says why).
+POOL_ECO_AREA_PER_PERIOD := 20
 POOL_ECO_CORNERS := slow typical fast
 POOL_ECO_TIMING := $(POOL_ORFS_REPORTS)/5_4_eco_timing.rpt
 # OpenROAD extracts the routed top for the ECO and the final parasitics, as
@@ -468,6 +489,10 @@ POOL_ECO_TIMING := $(POOL_ORFS_REPORTS)/5_4_eco_timing.rpt
 POOL_EXTRACT_RUN := openroad -threads 4 -no_init -no_splash -exit
 POOL_EXTRACT_INPUTS := $(POOL_FLOW)/extract.tcl $(POOL_FLOW)/extract_routed.tcl
 POOL_ECO_INPUTS := $(POOL_STAMPS)/route \
+  tools/pnr_hooks.tcl \
+  $(POOL_FLOW)/eco_clock.tcl \
+  $(POOL_FLOW)/clock_delay.tcl \
+  $(POOL_PARTITION_LATENCY) \
   $(POOL_FLOW)/eco_shift_hold.tcl \
   $(POOL_FLOW)/eco_strip.tcl \
   $(POOL_FLOW)/eco_edits.tcl \
@@ -479,7 +504,7 @@ POOL_ECO_INPUTS := $(POOL_STAMPS)/route \
   $(POOL_SHIFT_SDC)
 POOL_ECO_SETTINGS = $(POOL_LAYOUT_SETTINGS) $(POOL_ECO_HOLD_MARGIN) $(POOL_ECO_CHAIN_MARGIN) \
   $(POOL_ECO_SETUP_MARGIN) $(POOL_ECO_PARTITION_MARGIN) $(POOL_ECO_PIN_REACH) $(POOL_ECO_SKEW_KEEP) $(POOL_ECO_ROUNDS) $(POOL_ECO_CROSSING_REACH) $(POOL_ECO_CROSSING_SLEW) $(POOL_EXTRACT_RUN) \
-  $(POOL_ECO_CORNERS)
+  $(POOL_ECO_CORNERS) $(POOL_ECO_PARTITION_LAG) $(POOL_ECO_PIN_SLEW_LEAD) $(POOL_ECO_PORT_MARGIN) $(POOL_ECO_PORT_HOLD_MARGIN) $(POOL_ECO_AREA_PER_PERIOD)
 POOL_ECO_RUN = $(POOL_RUN_ORFS) CORNERS='$(POOL_ECO_CORNERS)' TYPICAL_LIB_FILES='$(POOL_TYPICAL_LIBS)' \
   POOL_EXTRACT_RUN='$(POOL_EXTRACT_RUN)'
 
@@ -499,8 +524,13 @@ $(POOL_RESULTS)/5_route.odb: $(POOL_STAMPS)/eco
 	rm -f $(POOL_ECO_TIMING)
 	$(call pool_eco_timing,5_3_fillcell.odb,before,func,$(POOL_FUNC_SDC))
 	$(call pool_eco_timing,5_3_fillcell.odb,before,shift,$(POOL_SHIFT_SDC))
+	$(POOL_ECO_RUN) run RUN_SCRIPT=$(abspath $(POOL_FLOW)/eco_clock.tcl) \
+	  ECO_INPUT=5_3_fillcell.odb ECO_OUTPUT=5_4_clock.odb \
+	  POOL_ECO_PARTITION_LAG=$(POOL_ECO_PARTITION_LAG) POOL_ECO_PIN_SLEW_LEAD=$(POOL_ECO_PIN_SLEW_LEAD) \
+	  > $(POOL_ORFS_REPORTS)/5_4_clock.log 2>&1 || { tail -20 $(POOL_ORFS_REPORTS)/5_4_clock.log; exit 1; }
+	@grep '^eco:' $(POOL_ORFS_REPORTS)/5_4_clock.log
 	$(POOL_ECO_RUN) run RUN_SCRIPT=$(abspath $(POOL_FLOW)/eco_strip.tcl) \
-	  ECO_INPUT=5_3_fillcell.odb ECO_OUTPUT=5_4_eco_0.odb \
+	  ECO_INPUT=5_4_clock.odb ECO_OUTPUT=5_4_eco_0.odb \
 	  > $(POOL_ORFS_REPORTS)/5_4_eco_0.log 2>&1 || { tail -20 $(POOL_ORFS_REPORTS)/5_4_eco_0.log; exit 1; }
 	@grep '^eco:' $(POOL_ORFS_REPORTS)/5_4_eco_0.log
 	for round in $$(seq 1 $(POOL_ECO_ROUNDS)); do \
@@ -512,6 +542,8 @@ $(POOL_RESULTS)/5_route.odb: $(POOL_STAMPS)/eco
 	    POOL_ECO_SETUP_MARGIN=$(POOL_ECO_SETUP_MARGIN) POOL_ECO_PARTITION_MARGIN=$(POOL_ECO_PARTITION_MARGIN) \
 	    POOL_ECO_PIN_REACH=$(POOL_ECO_PIN_REACH) POOL_ECO_SKEW_KEEP=$(POOL_ECO_SKEW_KEEP) \
 	    POOL_ECO_CROSSING_REACH=$(POOL_ECO_CROSSING_REACH) POOL_ECO_CROSSING_SLEW=$(POOL_ECO_CROSSING_SLEW) \
+	    POOL_ECO_PORT_MARGIN=$(POOL_ECO_PORT_MARGIN) POOL_ECO_PORT_HOLD_MARGIN=$(POOL_ECO_PORT_HOLD_MARGIN) \
+	    POOL_ECO_AREA_PER_PERIOD=$(POOL_ECO_AREA_PER_PERIOD) \
 	    > $(POOL_ORFS_REPORTS)/5_4_eco_$$round.log 2>&1 \
 	    || { tail -20 $(POOL_ORFS_REPORTS)/5_4_eco_$$round.log; exit 1; }; \
 	  grep '^eco:' $(POOL_ORFS_REPORTS)/5_4_eco_$$round.log; \

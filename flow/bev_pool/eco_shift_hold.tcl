@@ -2,6 +2,7 @@
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
+source $::env(PNR_HOOKS)
 
 # The stage runs this script three times, after eco_strip.tcl has taken the
 # strip's logic out of the channels. The first round reads that step's
@@ -60,6 +61,26 @@ puts "eco: hold margin on [llength $bridge_clock_pins] bridge registers and the 
 set_mode func
 set partition_clock_pins [get_pins u_part*/clk]
 set_clock_uncertainty -hold [expr {8 + $::env(POOL_ECO_PARTITION_MARGIN)}] $partition_clock_pins
+
+# Stream outputs for flat timing
+# Flat timing takes the port budgets from the register nearest the mean of
+# every register, the partitions' included. That register shares only the
+# root of the tree with the port stage, so the timer gives back less of the
+# derates on the shared part than against the top's own reference register,
+# whose branch the port stage shares, and the outputs read about 31 ps less
+# flat than in the top's timing (bev_pool-final-24: m_rec_tdata[225] at
+# -14.6 ps flat, about +16 ps in the repair's own timing). For the
+# repair only, the outputs of the clk streams keep POOL_ECO_PORT_MARGIN more
+# than the SDC's 400 and 300 ps outside, and POOL_ECO_PORT_HOLD_MARGIN of hold
+# beyond the SDC's 0 ps, which flat timing at FF read 3.9 ps short on the same
+# output once its port stage stood beside its pin (bev_pool-final-28).
+set outside [at_mean_arrival clk]
+set record_outputs [get_ports {m_rec_tvalid m_rec_tdata[*] m_rec_tlast m_rec_tid[*] m_rec_tuser[*]}]
+set column_outputs [get_ports {s_col_tready s_col_free[*]}]
+set_output_delay {*}$outside -max [expr {400 + $::env(POOL_ECO_PORT_MARGIN)}] $record_outputs
+set_output_delay {*}$outside -max [expr {300 + $::env(POOL_ECO_PORT_MARGIN)}] $column_outputs
+set_output_delay {*}$outside -min [expr {-$::env(POOL_ECO_PORT_HOLD_MARGIN)}] $record_outputs
+set_output_delay {*}$outside -min [expr {-$::env(POOL_ECO_PORT_HOLD_MARGIN)}] $column_outputs
 set_mode shift
 
 # Hold before the repair
@@ -139,24 +160,35 @@ proc register_pin {inst name} {
   }
   return ""
 }
-proc port_register {inst} {
-  foreach pin [get_pins -of_objects $inst] {
-    set nets [get_nets -quiet -of_objects $pin]
-    if {[llength $nets] && [llength [get_ports -quiet -of_objects $nets]]} {
-      return 1
+# Registers on port paths: those that a data input reaches through logic,
+# and those from which logic reaches an output. The clock inputs, the test
+# controls under case analysis and the asynchronous resets are no data.
+# (Only a register wired straight to a port was found before, and
+# bev_pool-final-25 then skewed 55 of the record port's registers.)
+proc port_path_registers {} {
+  set controls {clk pclk tck test_mode scan_en rst_n trst_n}
+  set inputs {}
+  foreach port [all_inputs] {
+    if {[get_full_name $port] ni $controls} {
+      lappend inputs $port
     }
   }
-  return 0
+  set registers [dict create]
+  foreach inst [concat [pnr_endpoint_cells_from $inputs] [pnr_startpoint_cells_to [all_outputs]]] {
+    dict set registers [get_full_name $inst] 1
+  }
+  return $registers
 }
 proc skew_last_misses {from_partitions} {
   set_mode func
   set keep $::env(POOL_ECO_SKEW_KEEP)
   set skewed 0
+  set port_registers [port_path_registers]
   foreach path [find_timing_paths -path_delay max -slack_max $keep -group_path_count 100 -endpoint_path_count 1] {
     set end [get_property $path endpoint]
     set inst [get_cells -of_objects $end]
     if {[get_property $end lib_pin_name] ne "D" || [string match u_part* [get_full_name $inst]]
-        || [port_register $inst] || [get_property $path slack] < -3 * $keep} {
+        || [dict exists $port_registers [get_full_name $inst]] || [get_property $path slack] < -3 * $keep} {
       continue
     }
     if {$from_partitions && ![string match u_part*/* [get_full_name [get_property $path startpoint]]]} {
@@ -205,8 +237,15 @@ repair_design
 # stand more than POOL_ECO_CROSSING_REACH um apart in y, and whose load sees
 # more than POOL_ECO_CROSSING_SLEW ps, takes the same widths and spacing on M6
 # and M7 and is routed again.
+# A net already on that rule whose load still sees more than that was routed
+# down a vertical channel on M5, which the rule does not widen
+# (bev_pool-final-27: net127769, 142 um of M5 beside u_part1, 423 ps at
+# sign-off), and takes the same widths on M5 as well.
 if {[$block findNonDefaultRule long_wire] eq "NULL"} {
   create_ndr -name long_wire -width {M6:M7 0.16} -spacing {M6:M7 0.072}
+}
+if {[$block findNonDefaultRule long_wire_channel] eq "NULL"} {
+  create_ndr -name long_wire_channel -width {M5:M7 0.16} -spacing {M5:M7 0.072}
 }
 set_mode func
 foreach net [$block getNets] {
@@ -229,7 +268,9 @@ foreach net [$block getNets] {
     }
     set pin [sta::find_pin [$inst getName]/[[$iterm getMTerm] getName]]
     if {[get_property $pin slew_max] > $::env(POOL_ECO_CROSSING_SLEW)} {
-      assign_ndr -ndr long_wire -net [$net getName]
+      set rule [$net getNonDefaultRule]
+      assign_ndr -ndr [expr {$rule ne "NULL" && [$rule getName] ne "" ? "long_wire_channel" : "long_wire"}] \
+        -net [$net getName]
       dict set rules_changed [$net getName] 1
       break
     }
@@ -238,6 +279,11 @@ foreach net [$block getNets] {
 set_mode shift
 puts "eco: [dict size $rules_changed] crossings on the wide rule"
 
+# The repair weighs area against slack, and stopped short of the setup
+# margin on the chain inputs into u_part5 with buffers of x2 along their
+# 450 um (bev_pool-final-29: scan_in[10], 0.0 ps flat). The strip's cells
+# take a third of its free area, so slack is let cost more area.
+pnr_area_per_period $::env(POOL_ECO_AREA_PER_PERIOD)
 puts "eco: [skew_last_misses 1] skew buffers on paths from the partitions"
 repair_timing -setup -setup_margin $::env(POOL_ECO_SETUP_MARGIN) -verbose
 puts "eco: [skew_last_misses 0] skew buffers"

@@ -66,29 +66,51 @@ proc clock_cell {inst} {
   }
   return 0
 }
+# A group that reaches a port and no partition pin is the port stage's: each
+# of its cells on a port's net moves beside that pin, and its other cells
+# beside the first such pin. Its buffers stay, since the port buffers can't
+# be removed (they are the ports' own, which sign-off's electrical check
+# wants). Global
+# placement had left some record outputs' port buffers 190 um up the east
+# channel, with a wire down to the pin again (run bev_pool-final-24:
+# m_rec_tdata[225], 180 ps in its last three cells).
+set core [$block getCoreArea]
+proc port_place {bterm} {
+  set box [$bterm getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  list [expr {max([$::core xMin], min([$::core xMax] - 2000, $x))}] \
+    [expr {max([$::core yMin], min([$::core yMax] - 2000, $y))}]
+}
 set visited [dict create]
 set moved [dict create]
 set rules_changed [dict create]
 set strip_buffers {}
 set strip_groups 0
+set port_groups 0
 foreach start [$block getInsts] {
   if {![in_channel $start] || [dict exists $visited [$start getName]] || [clock_cell $start]} {
     continue
   }
   set group [list $start]
   dict set visited [$start getName] 1
-  set reaches_out 0
+  set reaches_partition 0
+  set port_cells [dict create]
   set outside_x {}
   set outside_y {}
   for {set k 0} {$k < [llength $group]} {incr k} {
-    foreach net [data_nets [lindex $group $k]] {
-      if {[llength [$net getBTerms]]} {
-        set reaches_out 1
+    set inst [lindex $group $k]
+    foreach net [data_nets $inst] {
+      foreach bterm [$net getBTerms] {
+        lassign [port_place $bterm] x y
+        lappend outside_x $x
+        lappend outside_y $y
+        dict set port_cells [$inst getName] [list $x $y]
       }
       foreach iterm [$net getITerms] {
         set other [$iterm getInst]
         if {[[$other getMaster] isBlock]} {
-          set reaches_out 1
+          set reaches_partition 1
         } elseif {[in_channel $other]} {
           if {![dict exists $visited [$other getName]]} {
             dict set visited [$other getName] 1
@@ -102,13 +124,21 @@ foreach start [$block getInsts] {
       }
     }
   }
-  if {$reaches_out || ![llength $outside_x]} {
+  if {$reaches_partition || ![llength $outside_x]} {
     continue
   }
   set x [lindex [lsort -integer $outside_x] [expr {[llength $outside_x] / 2}]]
   set y [lindex [lsort -integer $outside_y] [expr {[llength $outside_y] / 2}]]
+  if {[dict size $port_cells]} {
+    lassign [lindex [dict values $port_cells] 0] x y
+  }
   foreach inst $group {
-    if {[regexp {^BUF} [[$inst getMaster] getName]]} {
+    if {[dict exists $port_cells [$inst getName]]} {
+      lassign [dict get $port_cells [$inst getName]] port_x port_y
+      $inst setLocation $port_x $port_y
+      $inst setPlacementStatus PLACED
+      dict set moved [$inst getName] 1
+    } elseif {![dict size $port_cells] && [regexp {^BUF} [[$inst getMaster] getName]]} {
       lappend strip_buffers [$inst getName]
     } else {
       $inst setLocation $x $y
@@ -116,7 +146,11 @@ foreach start [$block getInsts] {
       dict set moved [$inst getName] 1
     }
   }
-  incr strip_groups
+  if {[dict size $port_cells]} {
+    incr port_groups
+  } else {
+    incr strip_groups
+  }
 }
 # remove_buffers without instances would strip every buffer of the design,
 # so the list is checked against what it names.
@@ -127,7 +161,7 @@ if {[llength $strip_buffers]} {
   }
   remove_buffers {*}$buffer_cells
 }
-puts "eco: $strip_groups groups of strip logic out of the channels,\
+puts "eco: $strip_groups groups of strip logic and $port_groups of the port stage out of the channels,\
   [dict size $moved] cells moved, [llength $strip_buffers] buffers removed"
 
 estimate_parasitics -placement
