@@ -47,8 +47,8 @@ is closed until its run passes, and the run records hold the results.
        count, and arrival may spread by at most 0.2 ns over all registers at
        SS, TT and FF.
      - ``make edge-offsets`` at SS, TT and FF on the routed engine (run
-       edge-offsets-2: every edge pair at least 1,203.4 ps apart, spread
-       217.3 ps at SS, open), ``make flat-timing`` in shift
+       edge-offsets-11: every edge pair at least 1,245.6 ps apart, spread
+       171.4 ps at SS), ``make flat-timing`` in shift (run flat-timing-11)
    * - R4
      - A top tree balanced to the partition pins clocked the partition
        registers one insertion delay late (about 280 ps at SS), which left the
@@ -57,7 +57,9 @@ is closed until its run passes, and the run records hold the results.
      - serious
      - The top clocks each partition's ``clk`` pin early by the partition's
        insertion delay, and both levels count budgets from register arrival.
-     - ``make flat-timing``, func and shift, SS and FF (run flat-timing-2)
+     - ``make flat-timing``, func and shift, SS and FF (run flat-timing-11,
+       passing after the routed ECO's clock balance: run record
+       bev_pool-clock-balance-1)
    * - R5
      - Three columns in a row for one camera held the column stream until a
        bank freed, so every camera waited and a column took more than twice

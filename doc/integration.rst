@@ -16,9 +16,9 @@ team that places the block.
 Every measured figure below names the run that made it. The runs are
 recorded in ``runs/``, and the open items stand in ``signoff/pending``. The
 engine is **signed off** at both levels (runs partition-signoff-full-6 and
-bev_pool-signoff-full-8), and the views come from the signed-off databases,
-the top's that of run bev_pool-final-23. Two of the project's own checks stay
-open (see Known limits).
+bev_pool-signoff-full-9), and the views come from the signed-off databases,
+the top's that of run bev_pool-final-30. The project's own checks pass on it
+(see Known limits).
 
 
 Outline and layers
@@ -31,7 +31,7 @@ Level              Die (um)          Signal layers  Supply
 ``bev_partition``  252.288 x 162.0   M2 to M6       M5 and M6 straps, pins on M6
 =================  ================  =============  ============================
 
-The top's outline is that of run bev_pool-signoff-full-8 and the partition's
+The top's outline is that of run bev_pool-signoff-full-9 and the partition's
 that of run partition-signoff-full-6. The top builds its mesh on M8 and M9
 over the whole block and joins the partitions from M7, so every layer up to
 M9 is taken and the SoC routes nothing across the block.
@@ -154,10 +154,10 @@ neighbours'. The top does the same for each partition's ``clk`` pin.
 ==============================  ========  ========  ========  ==========================
 Mean arrival at the registers   SS (ps)   TT (ps)   FF (ps)   Run
 ==============================  ========  ========  ========  ==========================
-``clk`` at the top              463.1     358.0     298.4     bev_pool-signoff-full-4
-``pclk`` at the top             486.0     354.1     284.9     bev_pool-signoff-full-4
-``tck`` at the top              129.3     96.4      77.7      bev_pool-signoff-full-4
-``shift_clk0`` at the top       477.6     365.8     302.8     bev_pool-signoff-full-4
+``clk`` at the top              503.3     385.8     320.2     bev_pool-signoff-full-9
+``pclk`` at the top             502.7     366.2     294.4     bev_pool-signoff-full-9
+``tck`` at the top              129.6     96.5      77.8      bev_pool-signoff-full-9
+``shift_clk0`` at the top       509.2     388.0     320.6     bev_pool-signoff-full-9
 ``clk`` inside a partition      240.0     180.1     146.0     the partition's timing views
 ==============================  ========  ========  ========  ==========================
 
@@ -319,28 +319,27 @@ Known limits
 ============
 
 Both levels pass sign-off (runs partition-signoff-full-6 and
-bev_pool-signoff-full-8): the top's setup at SS keeps 14.8 ps and its hold
-10.9 ps in func and shift. Two of the project's own checks are open in
-``signoff/pending``:
+bev_pool-signoff-full-9): the top's setup at SS keeps +9.4 ps and its hold
++13.0 ps in func and shift. The project's own checks pass on the same
+layout: flat timing of the whole engine in func and shift at SS and FF (run
+flat-timing-11) and the shift edge offsets at SS, TT and FF (run
+edge-offsets-11). Two of their figures matter to the chip team:
 
 =================================  ==========================================  =========================
 Item                               Figure                                      Run
 =================================  ==========================================  =========================
-Flat timing                        -26.1 ps func setup at SS                   flat-timing-6
-                                   (``m_rec_tready`` to the record port's
-                                   slice), -11.0 ps func hold at FF
-                                   (``port_beat`` to ``m_rec_tdata``)
-Shift arrival spread, SS           217.3 ps against the plan's 0.2 ns          edge-offsets-6
+Flat func setup at SS              +1.5 ps, ``m_rec_tready`` to the record     flat-timing-11
+                                   port's registers; +2.8 ps, ``scan_in[10]``
+                                   into ``u_part5``
+Shift arrival spread, SS           171.4 ps against the plan's 0.2 ns          edge-offsets-11
 =================================  ==========================================  =========================
 
-For the chip team this means the following. Flat timing misses only on port
-paths, whose budgets count from the mean clock arrival of the registers; in
-flat timing that mean takes in the partitions' registers too, so the record
-port's budgets deserve a check in the chip's own flat timing. The shift
-pulses keep 1.2 ns between groups at every corner (1,207.4 ps at SS), but
-the arrival spread at SS is 17.3 ps over the plan's 0.2 ns: the latest
-registers of group 0 are the APB bridge's, down pclk's padded tree. The
-static drop meets the top's share with 0.29 points to spare.
+Port budgets count from the register nearest the mean clock arrival. Flat,
+that register may be a partition's, which shares only the root of the tree
+with the port stage, so the record port reads less slack flat than in the
+top's own timing; the chip's own flat timing should check the record port's
+budgets. The shift pulses keep at least 1,245.6 ps between groups at SS.
+The static drop meets the top's share with 0.29 points to spare.
 
 Two further limits are not in sign-off. The four-state reset check leaves
 ``pready`` and ``pslverr`` unknown on the netlists when ``rst_n`` is released

@@ -510,20 +510,32 @@ unbuffered run. The budget at SS follows:
 Item                                   SS (ps)
 =====================================  ===========
 Partition insertion (its view)         240.0
+Pin slew of about 35 ps, extra         10
 Slowest partition pin (upper row)      about 260
-Riser as sign-off reads it, extra      35
-Top's registers                        about 536
+Top's registers, extracted             about 503
 =====================================  ===========
 
 The top's own tree, with BUFx24 at the root, reaches its registers in about
-500 ps, so the pins and not the tree set the depth. The 5% derates on 536 ps
-cost a port path about 54 ps of its period, and the shift arrival spread at
-SS grows with the same depth: 179.5 ps at a depth of 507 ps and 203.8 ps at
-536 ps, against the 0.2 ns that the 1.417 ns between groups leaves. Timed on
-the extraction that sign-off uses, the signed-off layout reads 217.3 ps
-(run edge-offsets-6): the latest registers of group 0 are the APB bridge's,
-523 to 600 ps down pclk's tree, which is padded to clk's, and the earliest
-of clk's stand at 437 ps. That spread is open.
+490 ps, so the pins and the tree set the depth together. The 5% derates on
+about 500 ps cost a port path about 50 ps of its period.
+
+The tree step balances on global routes, which read the top's tree and the
+spines differently from the extraction that sign-off uses. On the layout
+signed off first (bev_pool-final-23) the top's registers came in at 488.5 ps,
+47 ps earlier than the global routes had them, and the partitions' registers
+39 to 62 ps after the top's. The routed ECO's first step therefore measures
+the balance on the extracted wires and moves delay pairs at the partition
+pins, at the root of the top's tree and after pclk's mux until each
+partition's registers stand 8 ps behind the top's (run record
+bev_pool-clock-balance-1).
+
+The shift arrival spread is the partitions' latest falling edge, about 105 ps
+behind their mean at SS with the derates, over the top's earliest rising edge,
+about 51 ps before its mean, so it is least when the partitions stand a
+little behind the top. Before the balance step it read 217.3 ps at SS (run
+edge-offsets-6); after it, 171.4 ps (run edge-offsets-11, on
+bev_pool-final-30), against the 0.2 ns that the 1.417 ns between groups
+leaves.
 
 
 Resets

@@ -86,3 +86,11 @@ bev_pool-final-21,routed ECO,-11.0,,5.7,,0,
 bev_pool-final-22,routed ECO,15.8,,10.9,,0,
 bev_pool-final-23,routed ECO,15.7,,11.0,,0,12341.5
 bev_pool-signoff-full-8,whole sign-off,14.8,0.0,10.9,,0,12341.5
+bev_pool-final-24,routed ECO,7.9,,9.2,,,
+bev_pool-final-25,routed ECO,-4.7,,6.7,,,
+bev_pool-final-26,routed ECO,-0.9,,13.4,,,
+bev_pool-final-27,routed ECO,7.9,,9.6,,,
+bev_pool-final-28,routed ECO,7.9,,9.6,,,12229
+bev_pool-final-29,routed ECO,7.9,,9.6,,,
+bev_pool-final-30,routed ECO,10.9,,12.0,,0,12229
+bev_pool-signoff-full-9,whole sign-off,9.4,0.0,13.0,,0,12229.1

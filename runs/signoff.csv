@@ -19,17 +19,17 @@ bev_pool,bench_column_cycles,4096
 bev_pool,bench_lanes,48
 bev_pool,bench_shift_toggle_from_ns,23523
 bev_pool,bench_shift_toggle_to_ns,28518
-bev_pool,cell_area_um2,12341.5
+bev_pool,cell_area_um2,12229.1
 bev_pool,core_area_um2,312918
 bev_pool,die_area_um2,318067
 bev_pool,excepted_endpoints,276
 bev_pool,exceptions,26
-bev_pool,hold_slack_ns,0.010948
+bev_pool,hold_slack_ns,0.013042
 bev_pool,lane_cycles_per_column,196608
 bev_pool,max_delays_ns,10.7407
 bev_pool,period_ns,0.7407
-bev_pool,power_mw,544.712
-bev_pool,setup_slack_ns,0.014787
+bev_pool,power_mw,544.542
+bev_pool,setup_slack_ns,0.009436
 bev_pool,synth_cells,34574
 bev_pool,timed_endpoints,77328
-bev_pool,wire_length_um,1.64947e+06
+bev_pool,wire_length_um,1.64409e+06
