@@ -83,8 +83,8 @@ final timing on OpenROAD's extraction; flat timing and edge offsets from
 flat-timing-7 to -11 and edge-offsets-7 to -11, one a layout from -24 on).
 
 =================  ==================================  ========  =======  ============  ===========  =========
-Layout             ECO                                 Setup SS  Hold FF  Flat func SS  Flat func    Spread SS
-                                                       (ps)      (ps)     setup (ps)    FF hold (ps) (ps)
+Layout             ECO                                 Setup SS  Hold FF  Flat func SS  Flat FF      Spread SS
+                                                       (ps)      (ps)     setup (ps)    hold (ps)    (ps)
 =================  ==================================  ========  =======  ============  ===========  =========
 bev_pool-final-23  as signed off                       +15.7     +11.0    -26.1         -11.0        217.3
 bev_pool-final-24  clock balance                       +7.9      +9.2     -14.6         +6.0         172.3
