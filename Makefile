@@ -1,6 +1,13 @@
 # Lachlan-BEV build, checks and sign-off
 # `make ci` is the test command; `make signoff` rebuilds every level and signs it off.
 
+# Checks on a finished build
+# With CHECKS_ON_BUILT=1 the checks drop their build prerequisites, so that
+# several of them can run side by side on one finished build without two
+# makes checking the same stage stamps at once.
+CHECKS_ON_BUILT ?=
+on_build = $(if $(CHECKS_ON_BUILT),,$(1))
+
 include flow.mk
 include checks.mk
 include checks/targets.mk
@@ -42,7 +49,7 @@ mutants:
 # turned to R0, and must fail there, so a check that passes everything is seen.
 FLOORPLAN_CHECK = $(VIEW_RUN) checks/floorplan_check.tcl
 
-floorplan-check: place-partition place-pool
+floorplan-check: $(call on_build,place-partition place-pool)
 	@mkdir -p $(CHECK_OUT)
 	CHECK_LEVEL=bev_partition CHECK_DEF=$(PARTITION_REPORTS)/3_place.def \
 	  CHECK_CONFIG=$(PARTITION_FLOW)/config.mk CHECK_LEFS='$(PARTITION_LEFS)' \
@@ -61,7 +68,7 @@ floorplan-check: place-partition place-pool
 	else grep -E '^FAIL' $(CHECK_OUT)/floorplan_bad.log; echo "floorplan check fails on a turned macro, as it must"; fi
 
 # Constraints and taps of each placed level, before routing
-early: place-partition place-pool
+early: $(call on_build,place-partition place-pool)
 	$(SIGNOFF) run signoff/bev_partition.toml --early $(PARTITION_REPORTS)/3_place.def --out $(CHECK_OUT)/bev_partition.early
 	$(SIGNOFF) run signoff/bev_pool.toml --early $(POOL_REPORTS)/3_place.def --out $(CHECK_OUT)/bev_pool.early
 
@@ -81,10 +88,10 @@ route-drc: views-partition final-pool
 	bash checks/route_drc.sh bev_pool $(POOL_ORFS_REPORTS)/5_route_drc.rpt
 
 # Targets that sign-off does not measure, on the routed levels
-targets: views-partition final-pool
+targets: $(call on_build,views-partition final-pool)
 
 # Flat timing and shift edge offsets of the routed engine, against the open items
-flat-checks: views-partition final-pool
+flat-checks: $(call on_build,views-partition final-pool)
 	@bash checks/open_item.sh flat-timing $(CHECK_OUT)/flat_timing.log '^FLAT FAIL' $(MAKE) --no-print-directory flat-timing
 	@bash checks/open_item.sh edge-offsets $(CHECK_OUT)/edge_offsets.log '^OFFSETS FAIL' $(MAKE) --no-print-directory edge-offsets
 
@@ -95,18 +102,39 @@ coverage:
 	done
 
 # Simulations on the final netlists
-final-sims: views-partition final-pool
+final-sims: $(call on_build,views-partition final-pool)
 	$(MAKE) --no-print-directory scan-sim
 	$(MAKE) --no-print-directory bist-gates
+	$(MAKE) --no-print-directory reset-xprop-gates
+
+.PHONY: reset-xprop-gates
+reset-xprop-gates:
 	$(MAKE) --no-print-directory reset-xprop RESET_XPROP_DESIGN=gates
 
 # The source checks run beside the layout, which takes most of the time. The
-# layout's own steps stay in one make, one after another, since several of
-# them call make again on the same stage stamps.
+# layout's own steps stay in one make, one after another (-j1), since several
+# of them call make again on the same stage stamps. The checks of the placed
+# levels run beside the routing, and the checks of the routed levels side by
+# side once it ends, all of them on the finished build (CHECKS_ON_BUILT=1).
+# The equivalence checks take 8 threads each and go one after another.
 ci-sources: model-check cases-check design-check mutants coverage
 
-ci-layout: place-partition place-pool floorplan-check early views-partition final-pool stage-slack route-drc \
-  equiv-partition equiv-pool equiv-fault targets flat-checks final-sims
+CI_PLACED_CHECKS := floorplan-check early
+CI_ROUTED_CHECKS := ci-equiv targets flat-checks scan-sim bist-gates reset-xprop-gates
+
+.PHONY: ci-routed ci-placed-checks ci-equiv
+ci-layout: place-partition place-pool
+	$(MAKE) --no-print-directory -j2 -k --output-sync=target ci-placed-checks ci-routed
+	$(MAKE) --no-print-directory -j6 -k --output-sync=target CHECKS_ON_BUILT=1 $(CI_ROUTED_CHECKS)
+
+ci-placed-checks:
+	$(MAKE) --no-print-directory -j1 CHECKS_ON_BUILT=1 $(CI_PLACED_CHECKS)
+
+ci-routed:
+	$(MAKE) --no-print-directory -j1 views-partition final-pool stage-slack route-drc
+
+ci-equiv:
+	$(MAKE) --no-print-directory -j1 equiv-partition equiv-pool equiv-fault
 
 ci:
 	@mkdir -p $(CHECK_OUT)

@@ -101,7 +101,8 @@ scan-sim: scan-shift-partition scan-shift-pool
 # Both sides leave out scan_out and hold scan_en and test_mode low, as the
 # inserted scan ports of the sign-off settings ask. The SRAMs in the
 # partition and the partitions at the top are compared at their pins.
-# EQUIV_FAULT=1 changes the function of one gate in the copy of the netlist,
+# The netlists are built first unless CHECKS_ON_BUILT is set (see the
+# Makefile). EQUIV_FAULT=1 changes the function of one gate in the copy of the netlist,
 # and equiv-fault must see the partition check fail on it.
 EQUIV_FAULT ?=
 EQUIV_HELD := scan_en=0 test_mode=0
@@ -129,18 +130,18 @@ equiv_partition = EQUIV_TITLE="EQUIV PARTITION" EQUIV_TOP=$(PARTITION) EQUIV_RTL
 
 .PHONY: equiv-partition equiv-pool equiv-fault
 
-equiv-partition: $(PARTITION_NETLIST) $(EQUIV_PARTITION_NETLIST)
+equiv-partition: $(call on_build,$(PARTITION_NETLIST) $(EQUIV_PARTITION_NETLIST))
 	@$(call equiv_partition,$(CHECKS_BUILD)/equiv_partition$(if $(EQUIV_FAULT),_fault),$(EQUIV_FAULT))
 
 # Clocks of every mode, partitions' shift clocks included
-equiv-pool: $(POOL_NETLIST) $(EQUIV_POOL_NETLIST)
+equiv-pool: $(call on_build,$(POOL_NETLIST) $(EQUIV_POOL_NETLIST))
 	@EQUIV_TITLE="EQUIV POOL" EQUIV_TOP=$(POOL) EQUIV_RTL='$(POOL_RTL)' \
 	  EQUIV_LIBS='$(SYNTH_STD_LIBS) $(POOL_PARTITION_SLOW)' EQUIV_NETLIST=$(EQUIV_POOL_NETLIST) \
 	  EQUIV_STAGES=$(POOL_SYNTH)/stages EQUIV_CLOCKS='clk pclk tck shift_clk0 shift_clk1 shift_clk2' \
 	  EQUIV_CONSTANTS='$(EQUIV_HELD)' EQUIV_REMOVED=scan_out \
 	  EQUIV_OUT=$(CHECKS_BUILD)/equiv_pool$(if $(EQUIV_FAULT),_fault) EQUIV_FAULT=$(EQUIV_FAULT) $(EQUIV_RUN)
 
-equiv-fault: $(PARTITION_NETLIST) $(EQUIV_PARTITION_NETLIST)
+equiv-fault: $(call on_build,$(PARTITION_NETLIST) $(EQUIV_PARTITION_NETLIST))
 	@mkdir -p $(CHECKS_BUILD)
 	@if $(call equiv_partition,$(CHECKS_BUILD)/equiv_partition_fault,1) > $(CHECKS_BUILD)/equiv_fault.log 2>&1; then \
 	  cat $(CHECKS_BUILD)/equiv_fault.log; echo "equivalence check passed a changed gate"; exit 1; \
