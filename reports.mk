@@ -10,9 +10,12 @@ REPORTS_SIGNOFF ?= build/signoff
 REPORTS_EDGE_LOG ?= build/checks/edge_offsets.log
 REPORTS_BIST ?= build/checks/bist_gates_final
 REPORTS_BIST_FAULT ?= build/checks/bist_gates_final_stuck_bit
+# The run's name, for the excerpts' source line (optional)
+REPORTS_RUN ?=
 
 .PHONY: reports
 reports:
 	@mkdir -p $(REPORTS_OUT)
 	python3 checks/report_excerpts.py $(REPORTS_SIGNOFF) $(REPORTS_OUT) --commit $$(git rev-parse --short HEAD) \
-	  --edge-log $(REPORTS_EDGE_LOG) --bist $(REPORTS_BIST) --bist-fault $(REPORTS_BIST_FAULT)
+	  --edge-log $(REPORTS_EDGE_LOG) --bist $(REPORTS_BIST) --bist-fault $(REPORTS_BIST_FAULT) \
+	  $(if $(REPORTS_RUN),--run $(REPORTS_RUN))

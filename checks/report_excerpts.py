@@ -53,9 +53,14 @@ def title(text, mark="="):
     return f"{text}\n{mark * len(text)}"
 
 
+# Name of the run that the outputs came from, if given (--run)
+RUN_NAME = ""
+
+
 def source_line(kind, folders, commit):
     listed = ", ".join(literal(folder) for folder in folders)
-    return f"Written by ``checks/report_excerpts.py`` from {kind} {listed} at commit ``{commit}``."
+    run = f" of run {RUN_NAME}" if RUN_NAME else ""
+    return f"Written by ``checks/report_excerpts.py`` from {kind} {listed}{run} at commit ``{commit}``."
 
 
 def ps(value_ns):
@@ -826,7 +831,10 @@ def main():
     parser.add_argument("--bist", required=True, help="folder of the memory BIST runs on the final netlists")
     parser.add_argument("--bist-fault", required=True, help="folder of the memory BIST runs with a macro fault")
     parser.add_argument("--only", default="hold,ir,offsets,bist", help="excerpts to write, by comma")
+    parser.add_argument("--run", default="", help="name of the run that the outputs came from")
     arguments = parser.parse_args()
+    global RUN_NAME
+    RUN_NAME = arguments.run
 
     os.makedirs(arguments.out, exist_ok=True)
     excerpts = {
