@@ -15,10 +15,11 @@ team that places the block.
 
 Every measured figure below names the run that made it. The runs are
 recorded in ``runs/``, and the open items stand in ``signoff/pending``. The
-engine is **signed off** at both levels (runs partition-signoff-full-6 and
-bev_pool-signoff-full-9), and the views come from the signed-off databases,
-the top's that of run bev_pool-final-30. The project's own checks pass on it
-(see Known limits).
+engine is **signed off** at both levels in release 1.0 (runs
+partition-release-1 and bev_pool-release-1, under the release bars, from a
+clean clone of commit ``bc8eb71``), and the views come from the signed-off
+databases. The release run rebuilt the top's layout of bev_pool-final-30. The
+project's own checks pass on it (run release-1; see Known limits).
 
 
 Outline and layers
@@ -31,8 +32,8 @@ Level              Die (um)          Signal layers  Supply
 ``bev_partition``  252.288 x 162.0   M2 to M6       M5 and M6 straps, pins on M6
 =================  ================  =============  ============================
 
-The top's outline is that of run bev_pool-signoff-full-9 and the partition's
-that of run partition-signoff-full-6. The top builds its mesh on M8 and M9
+The top's outline is that of run bev_pool-release-1 and the partition's
+that of run partition-release-1. The top builds its mesh on M8 and M9
 over the whole block and joins the partitions from M7, so every layer up to
 M9 is taken and the SoC routes nothing across the block.
 
@@ -116,21 +117,20 @@ is typical only, so the currents are estimates.
 ===============  ==========  =======  ============  =========================
 Case             Power (mW)  Per net  Per bump      Run
 ===============  ==========  =======  ============  =========================
-Workload, func   544.3       778 mA   13.0 mA       bev_pool-signoff-full-4
-1.25 x workload  680.4       972 mA   16.2 mA       derived from the above
-Shift            274.2       392 mA   6.5 mA        bev_pool-shift-ir-3
+Workload, func   544.5       778 mA   13.0 mA       bev_pool-release-1
+1.25 x workload  680.6       972 mA   16.2 mA       derived from the above
+Shift            274.3       392 mA   6.5 mA        release-1
 ===============  ==========  =======  ============  =========================
 
-Each partition draws 88.1 mW in the workload (run partition-signoff-full-6)
-and 44.2 mW in shift (run partition-shift-ir-1). The per-bump figures are
+Each partition draws 88.1 mW in the workload (run partition-release-1)
+and 44.2 mW in shift (run release-1). The per-bump figures are
 averages. The solver's current in each bump is not reported by any of our
 scripts, so the spread between bumps is a gap.
 
 The drop limit of 3% at the peak is 2.4% at the workload's power, shared as
 1.6% for the top and 0.8% for a partition. The partition reads 0.43% (run
-partition-signoff-full-6) and the top 1.26% VDD and 1.31% VSS (run
-bev_pool-signoff-full-4), and 0.63% and 0.66% in shift (run
-bev_pool-shift-ir-3).
+partition-release-1) and the top 1.26% VDD and 1.31% VSS (run
+bev_pool-release-1), and 0.63% and 0.66% in shift (run release-1).
 
 
 Clocks
@@ -154,10 +154,10 @@ neighbours'. The top does the same for each partition's ``clk`` pin.
 ==============================  ========  ========  ========  ==========================
 Mean arrival at the registers   SS (ps)   TT (ps)   FF (ps)   Run
 ==============================  ========  ========  ========  ==========================
-``clk`` at the top              503.3     385.8     320.2     bev_pool-signoff-full-9
-``pclk`` at the top             502.7     366.2     294.4     bev_pool-signoff-full-9
-``tck`` at the top              129.6     96.5      77.8      bev_pool-signoff-full-9
-``shift_clk0`` at the top       509.2     388.0     320.6     bev_pool-signoff-full-9
+``clk`` at the top              503.3     385.8     320.2     bev_pool-release-1
+``pclk`` at the top             502.7     366.2     294.4     bev_pool-release-1
+``tck`` at the top              129.6     96.5      77.8      bev_pool-release-1
+``shift_clk0`` at the top       509.2     388.0     320.6     bev_pool-release-1
 ``clk`` inside a partition      240.0     180.1     146.0     the partition's timing views
 ==============================  ========  ========  ========  ==========================
 
@@ -252,7 +252,7 @@ There are 16 chains. Chain j (0 to 7) runs from ``scan_in[j]`` through
 chain 8 + j runs through ``u_part5``, ``u_part4``, ``u_part3`` and top segment
 8 + j. Data therefore always moves from a later group to an earlier one, and
 the offset adds to hold. Each partition chain holds 1,097 or 1,098 flops and
-each engine chain 4,389 to 4,393 flops (run final-sims-2). A chain of odd
+each engine chain 4,424 to 4,428 flops (run release-1). A chain of odd
 length comes out inverted, because the scan flop has only an inverted output.
 The exact length and polarity of each chain are in the flow's chain files,
 which are not among the hand-off views (a gap). The TAP and the reset
@@ -286,8 +286,8 @@ TAP    Load instruction 0x8 (MBIST) and shift the 16-bit data register with
 A run takes at least 1,920 ``clk`` cycles, and the bench saw DONE 2,078 cycles
 after the start (run final-sims-2). BIST leaves every macro holding zeros, so
 software reloads the angle tables afterwards. BIST passes in simulation on the
-final netlists of both levels (run final-sims-2), and a macro model with a
-stuck bit fails it on the routed netlists (run final-sims-1).
+final netlists of both levels (run release-1), and a macro model with a
+stuck bit fails it on the routed netlists (run release-1).
 
 
 Hand-off views
@@ -305,8 +305,8 @@ LEF        none                                        Outline, pins and blockag
 Liberty    SS (0.63 V, 100 C), TT (0.7 V, 25 C),       Macro timing is typical only, so slack on paths
            FF (0.77 V, 0 C)                            through a macro is an estimate at SS and FF
 Netlist    none                                        Final routed netlist, with the scan chains
-SPEF       SS, TT, FF                                  The run reads the same wire capacitance (267.7 pF)
-                                                       at all three corners (bev_pool-signoff-full-3)
+SPEF       SS, TT, FF                                  The run reads the same wire capacitance (276.2 pF)
+                                                       at all three corners (bev_pool-release-1)
 SDC        func, shift                                 See Port budgets for the port reference
 =========  ==========================================  ==================================================
 
@@ -318,20 +318,20 @@ drop map of the top, the shift edge offsets and the BIST runs.
 Known limits
 ============
 
-Both levels pass sign-off (runs partition-signoff-full-6 and
-bev_pool-signoff-full-9): the top's setup at SS keeps +9.4 ps and its hold
+Both levels pass sign-off under the release bars (runs partition-release-1
+and bev_pool-release-1): the top's setup at SS keeps +9.4 ps and its hold
 +13.0 ps in func and shift. The project's own checks pass on the same
-layout: flat timing of the whole engine in func and shift at SS and FF (run
-flat-timing-11) and the shift edge offsets at SS, TT and FF (run
-edge-offsets-11). Two of their figures matter to the chip team:
+layout in the same run (release-1): flat timing of the whole engine in func
+and shift at SS and FF, and the shift edge offsets at SS, TT and FF. Two of
+their figures matter to the chip team:
 
 =================================  ==========================================  =========================
 Item                               Figure                                      Run
 =================================  ==========================================  =========================
-Flat func setup at SS              +1.5 ps, ``m_rec_tready`` to the record     flat-timing-11
+Flat func setup at SS              +1.5 ps, ``m_rec_tready`` to the record     release-1
                                    port's registers; +2.8 ps, ``scan_in[10]``
                                    into ``u_part5``
-Shift arrival spread, SS           171.4 ps against the plan's 0.2 ns          edge-offsets-11
+Shift arrival spread, SS           171.4 ps against the plan's 0.2 ns          release-1
 =================================  ==========================================  =========================
 
 Port budgets count from the register nearest the mean clock arrival. Flat,

@@ -94,3 +94,5 @@ bev_pool-final-28,routed ECO,7.9,,9.6,,,12229
 bev_pool-final-29,routed ECO,7.9,,9.6,,,
 bev_pool-final-30,routed ECO,10.9,,12.0,,0,12229
 bev_pool-signoff-full-9,whole sign-off,9.4,0.0,13.0,,0,12229.1
+partition-release-1,whole sign-off (release bars),21.8,0.0,7.0,,0,7890.0
+bev_pool-release-1,whole sign-off (release bars),9.4,0.0,13.0,,0,12229.1
