@@ -135,6 +135,10 @@ None of these is a sign-off item; each is listed with its figure.
 * The chain files (length and polarity of each chain), and latencies of
   ``shift_clk1`` and ``shift_clk2`` at the top, are not among the hand-off
   views (*BEV pooling engine integration*, sections Test mode and Clocks).
+* The SDCs take their port reference from a procedure of the sign-off
+  command (``at_mean_arrival``). An SDC for another timer needs that reference
+  written out as a latency, and the hand-off SDCs do not yet show that they
+  do (*BEV pooling engine integration*, section Port budgets).
 * No script reports the current of each bump, so the integration notes give
   the average per bump and the spread between bumps is unknown.
 * The timing views leave out the SDC's exceptions given with ``-to`` (clock
