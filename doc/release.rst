@@ -129,6 +129,17 @@ None of these is a sign-off item; each is listed with its figure.
   should check the record port's budgets (*BEV pooling engine integration*,
   section Known limits).
 * The shift arrival spread at SS is 171.4 ps against the plan's 0.2 ns.
+* Mutants: the sign-off command counts an extra bench for mutants and
+  coverage, but not at a release. The extra bench (``+test=bist_faults
+  +stuck_cells``, one stuck macro cell in every partition, rotated over the 13
+  macros) is the test that catches partition mutant 94 and top mutants 4 and
+  10; each failed under its mutant when the test was added (commit
+  ``7f6da64``), and CI's mutants run at the top, which counts it, leaves only
+  top survivor 5. Under the release bars the three survive: the partition
+  caught 29 of 30 and 18 of 20, the top 27 of 30 and 20 of 20, and the
+  mutants check passed within its bars at both levels. Moving that run
+  into the main bench, which holds eight of its twelve allowed runs, would
+  let the release count it; this was not done for 1.0.
 * The SRAM macros have a typical timing model and planning power figures
   only. Every slack on a path through a macro, and the power and IR figures,
   are estimates.

@@ -146,8 +146,11 @@ These are notes, not misses, and stand as the command printed them:
   device, since the kit has no LVS deck, and the macros are black boxes.
 * Paths through the SRAM macros, and the macros' power, are estimates: their
   timing views are typical only.
-* The mutant draws left survivors 11, 94 and 108 in the partition and 4, 5
-  and 10 at the top, within the bars. ``runs/coverage-1.rst`` lists them.
+* The mutant draws left survivors 11, 94 and 108 in the partition (29 of 30
+  and 18 of 20 caught) and 4, 5 and 10 at the top, within the bars. At a
+  release the sign-off command does not count the extra bench
+  (``+test=bist_faults +stuck_cells``), which is the test that catches 94, 4
+  and 10; CI's mutants run at the top counts it and leaves only survivor 5.
 * The partition's rtl check is not a full proof: 577 of its 29,899 compare
   points (products of the MAC array) rest on 20,000 random cycles.
 
