@@ -158,6 +158,7 @@ None of these is a sign-off item; each is listed with its figure.
   3,200 at the top, 89 of 442 in the partition), and its LVS traces metal and
   vias to the cells' pins without extracting devices, since the kit has no LVS
   deck.
-* CI took 28 minutes 28 seconds on a clean clone of ``0b08be0`` with nothing
-  else running, within the half hour it aims at but with little to spare: the
-  top's routed ECO alone takes 14 minutes.
+* CI took 28 minutes 28 seconds on a clean clone of ``0b08be0`` and 30
+  minutes 51 seconds on one of ``998a975``, each with nothing else running,
+  against the half hour it aims at. The top's routed ECO alone takes 14 to
+  15.5 minutes.

@@ -182,6 +182,9 @@ In all                                   44.5                      28.5
 =======================================  ========================  =================
 
 The two columns ran under different loads, so only the order of the steps is
-comparable; the CI run of ``a58e83b`` alone took 37 min 27 s. The top's
-routed ECO runs at the flow's pinned six threads and is now half of CI's
-time.
+comparable; the CI run of ``a58e83b`` alone took 37 min 27 s. A second idle
+run, on a clean clone of ``998a975`` (the same Makefile), passed in 1,851 s
+(30 min 51 s): its ECO took 15.5 minutes and every other step a little
+longer, so CI's time on this machine varies by about 8% and lies at the half
+hour that it aims at. The top's routed ECO runs at the flow's pinned six
+threads and is half of CI's time.
