@@ -26,3 +26,6 @@ sim_gate_level := -nospecify
 # The engine starts from random two-state values and the bench stays in four
 # states. $(call sim_random_start,SEED)
 sim_random_start = --seed $(1) --two-state=random:$(1) --two-state-module bev_pool
+
+# The engine starts from all ones in two states, as a netlist run can
+sim_ones_start = --seed 1 --two-state=1 --two-state-module bev_pool
