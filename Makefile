@@ -9,6 +9,8 @@ CHECKS_ON_BUILT ?=
 on_build = $(if $(CHECKS_ON_BUILT),,$(1))
 
 include flow.mk
+include eco.mk
+include tests/power_on.mk
 include checks.mk
 include checks/targets.mk
 include checks/timing.mk
@@ -17,6 +19,8 @@ include reports.mk
 
 SIGNOFF := signoff
 LEVELS := bev_partition bev_pool
+# Release 1.1 signs off the partition and the top after ECO 1
+RELEASE_LEVELS := bev_partition bev_pool_eco1
 CHECK_OUT := build/checks
 
 .PHONY: ci ci-sources ci-layout model-check cases-check bench design-check mutants coverage final-sims early stage-slack route-drc flat-checks \
@@ -35,13 +39,13 @@ bench:
 	bash tb/run.sh build/bench
 
 # Sign-off checks that need only the sources
-design-check:
-	@for level in $(LEVELS); do \
+design-check: eco-sources
+	@for level in $(sort $(LEVELS) $(RELEASE_LEVELS)); do \
 	  $(SIGNOFF) run signoff/$$level.toml --only lock,design,bench --out $(CHECK_OUT)/$$level.design || exit 1; \
 	done
 
-mutants:
-	$(SIGNOFF) run signoff/bev_pool.toml --only mutants --out $(CHECK_OUT)/bev_pool.mutants
+mutants: eco-sources
+	$(SIGNOFF) run signoff/$(ECO1).toml --only mutants --out $(CHECK_OUT)/$(ECO1).mutants
 
 
 # Floorplan and scan targets of each placed level
@@ -78,31 +82,33 @@ PARTITION_FINAL_REPORT := $(PARTITION_WORK)/logs/asap7/$(PARTITION)/base/6_repor
 # extraction (flow/bev_pool/final_timing.tcl), not from the flow's report.
 POOL_FINAL_REPORT = $(POOL_FINAL_TIMING)
 
-stage-slack: views-partition final-pool
+stage-slack: views-partition final-pool final-eco1
 	bash checks/stage_slack.sh bev_partition routed $(PARTITION_FINAL_REPORT)
 	bash checks/stage_slack.sh bev_pool routed $(POOL_FINAL_REPORT)
+	bash checks/stage_slack.sh $(ECO1) routed $(ECO1_FINAL_TIMING)
 
 # Violations that the detailed router left, against the open items
-route-drc: views-partition final-pool
+route-drc: views-partition final-pool final-eco1
 	bash checks/route_drc.sh bev_partition $(PARTITION_ORFS_REPORTS)/5_route_drc.rpt
 	bash checks/route_drc.sh bev_pool $(POOL_ORFS_REPORTS)/5_route_drc.rpt
+	bash checks/route_drc.sh $(ECO1) $(ECO1_REPORTS)/5_route_drc.rpt
 
 # Targets that sign-off does not measure, on the routed levels
-targets: $(call on_build,views-partition final-pool)
+targets: $(call on_build,views-partition $(CHECK_TOP_BUILT))
 
 # Flat timing and shift edge offsets of the routed engine, against the open items
-flat-checks: $(call on_build,views-partition final-pool)
+flat-checks: $(call on_build,views-partition $(CHECK_TOP_BUILT))
 	@bash checks/open_item.sh flat-timing $(CHECK_OUT)/flat_timing.log '^FLAT FAIL' $(MAKE) --no-print-directory flat-timing
 	@bash checks/open_item.sh edge-offsets $(CHECK_OUT)/edge_offsets.log '^OFFSETS FAIL' $(MAKE) --no-print-directory edge-offsets
 
 # Coverage of lines and branches at both levels, from RTL freeze on
-coverage:
-	@for level in $(LEVELS); do \
+coverage: eco-sources
+	@for level in $(RELEASE_LEVELS); do \
 	  $(SIGNOFF) run signoff/$$level.toml --only coverage --out $(CHECK_OUT)/$$level.coverage || exit 1; \
 	done
 
 # Simulations on the final netlists
-final-sims: $(call on_build,views-partition final-pool)
+final-sims: $(call on_build,views-partition $(CHECK_TOP_BUILT))
 	$(MAKE) --no-print-directory scan-sim
 	$(MAKE) --no-print-directory bist-gates
 	$(MAKE) --no-print-directory reset-xprop-gates
@@ -117,7 +123,7 @@ reset-xprop-gates:
 # levels run beside the routing, and the checks of the routed levels side by
 # side once it ends, all of them on the finished build (CHECKS_ON_BUILT=1).
 # The equivalence checks take 8 threads each and go one after another.
-ci-sources: model-check cases-check design-check mutants coverage
+ci-sources: model-check cases-check design-check mutants coverage power-on power-on-frozen
 
 CI_PLACED_CHECKS := floorplan-check early
 CI_ROUTED_CHECKS := ci-equiv targets flat-checks scan-sim bist-gates reset-xprop-gates
@@ -131,7 +137,7 @@ ci-placed-checks:
 	$(MAKE) --no-print-directory -j1 CHECKS_ON_BUILT=1 $(CI_PLACED_CHECKS)
 
 ci-routed:
-	$(MAKE) --no-print-directory -j1 views-partition final-pool stage-slack route-drc
+	$(MAKE) --no-print-directory -j1 views-partition final-pool final-eco1 stage-slack route-drc
 
 ci-equiv:
 	$(MAKE) --no-print-directory -j1 equiv-partition equiv-pool equiv-fault
@@ -145,19 +151,32 @@ ci:
 	  echo "source checks: exit $$sources_status, layout and its checks: exit $$layout"; \
 	  test $$sources_status -eq 0 && test $$layout -eq 0
 
-# Whole sign-off of every level, partition first, then the project's own checks
+# Whole sign-off of the released levels, the partition first and then the top
+# after ECO 1, and the project's own checks on them.
 # SIGNOFF_WHOLE_FLAGS=--release applies the release bars to both whole runs.
 SIGNOFF_WHOLE_FLAGS ?=
-signoff: views-partition final-pool
+signoff: views-partition final-eco1
 	$(SIGNOFF) run signoff/bev_partition.toml $(SIGNOFF_WHOLE_FLAGS) --out build/signoff/bev_partition
-	$(SIGNOFF) run signoff/bev_pool.toml $(SIGNOFF_WHOLE_FLAGS) --out build/signoff/bev_pool
+	$(SIGNOFF) run signoff/$(ECO1).toml $(SIGNOFF_WHOLE_FLAGS) --out build/signoff/$(ECO1)
 	$(SIGNOFF) run signoff/bev_partition_shift.toml --only power,ir --out build/signoff/bev_partition_shift
-	$(SIGNOFF) run signoff/bev_pool_shift.toml --only power,ir --out build/signoff/bev_pool_shift
-	$(MAKE) final-sims
-	$(MAKE) flat-timing
-	$(MAKE) edge-offsets
-	$(MAKE) targets
+	$(SIGNOFF) run signoff/$(ECO1)_shift.toml --only power,ir --out build/signoff/$(ECO1)_shift
+	$(MAKE) CHECK_TOP=$(ECO1) final-sims
+	$(MAKE) CHECK_TOP=$(ECO1) flat-timing
+	$(MAKE) CHECK_TOP=$(ECO1) edge-offsets
+	$(MAKE) CHECK_TOP=$(ECO1) targets
 	$(MAKE) floorplan-check
+	$(MAKE) power-on
+	$(MAKE) power-on-frozen
+
+# Release 1.0's top, as it was signed off, with the project's checks on it
+.PHONY: signoff-release-1.0
+signoff-release-1.0: views-partition final-pool
+	$(SIGNOFF) run signoff/bev_pool.toml $(SIGNOFF_WHOLE_FLAGS) --out build/signoff/bev_pool
+	$(SIGNOFF) run signoff/bev_pool_shift.toml --only power,ir --out build/signoff/bev_pool_shift
+	$(MAKE) CHECK_TOP=$(POOL) final-sims
+	$(MAKE) CHECK_TOP=$(POOL) flat-timing
+	$(MAKE) CHECK_TOP=$(POOL) edge-offsets
+	$(MAKE) CHECK_TOP=$(POOL) targets
 
 # Synthesis of both levels, with their cell counts
 synth: synth-partition synth-pool

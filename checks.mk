@@ -15,7 +15,7 @@ export CHECK_CELL_MODELS
 # CHECK_NETLISTS=synth. A missing netlist fails the check, so a run never
 # falls back to the other kind.
 CHECK_NETLISTS ?= final
-CHECK_POOL_NETLIST ?= build/bev_pool/$(CHECK_NETLISTS)/bev_pool.v
+CHECK_POOL_NETLIST ?= build/$(CHECK_TOP)/$(CHECK_NETLISTS)/bev_pool.v
 CHECK_PARTITION_NETLIST ?= build/bev_partition/$(CHECK_NETLISTS)/bev_partition.v
 export CHECK_POOL_NETLIST CHECK_PARTITION_NETLIST
 
@@ -38,14 +38,15 @@ RESET_XPROP_BUILD = $(call check_build,reset_xprop_$(RESET_XPROP_KIND),$(RESET_X
 RESET_XPROP_OPTIONS = $(if $(filter gates,$(RESET_XPROP_DESIGN)),$(sim_gate_level))
 RESET_XPROP_RUN = $(call sim_command,$(RESET_XPROP_BUILD)/sources.f,reset_xprop_tb,$(RESET_XPROP_OPTIONS) $(1))
 
-# Listed miss on the netlists
-# With the core released first, the core side of the APB bridge leaves reset
-# while its request synchronizer still holds unknown samples of the APB side,
-# which presetn has not yet cleared. blocked, the core state and ack then go
-# unknown for good, and so do pready and pslverr from the first access on. The
-# RTL run passes because an if statement takes an unknown condition as false.
-# A listed run must still fail, or the check fails.
-RESET_XPROP_MISSES = $(if $(filter gates,$(RESET_XPROP_DESIGN)),four_state_core_first)
+# Listed miss on release 1.0's netlists (CHECK_TOP=bev_pool)
+# With the core released first, release 1.0's bridge leaves core reset while
+# its request synchronizer still holds unknown samples of the APB side, which
+# presetn has not yet cleared. blocked, the core state and ack then go unknown
+# for good, and so do pready and pslverr from the first access on. The RTL run
+# passes because an if statement takes an unknown condition as false. ECO 1
+# fixes the cause, so its netlists list nothing. A listed run must still fail,
+# or the check fails.
+RESET_XPROP_MISSES = $(if $(filter gates,$(RESET_XPROP_DESIGN)),$(if $(filter $(POOL),$(CHECK_TOP)),four_state_core_first))
 
 .PHONY: reset-xprop
 reset-xprop:
@@ -107,7 +108,7 @@ scan-sim: scan-shift-partition scan-shift-pool
 EQUIV_FAULT ?=
 EQUIV_HELD := scan_en=0 test_mode=0
 EQUIV_PARTITION_NETLIST ?= $(PARTITION_FINAL)/$(PARTITION).v
-EQUIV_POOL_NETLIST ?= $(POOL_FINAL)/$(POOL).v
+EQUIV_POOL_NETLIST ?= $(CHECK_TOP_FINAL)/$(POOL).v
 
 # A netlist that the router writes from a layout database of the top, for
 # a check before the final netlist exists: EQUIV_POOL_STAGE=5_1_grt
@@ -134,10 +135,10 @@ equiv-partition: $(call on_build,$(PARTITION_NETLIST) $(EQUIV_PARTITION_NETLIST)
 	@$(call equiv_partition,$(CHECKS_BUILD)/equiv_partition$(if $(EQUIV_FAULT),_fault),$(EQUIV_FAULT))
 
 # Clocks of every mode, partitions' shift clocks included
-equiv-pool: $(call on_build,$(POOL_NETLIST) $(EQUIV_POOL_NETLIST))
-	@EQUIV_TITLE="EQUIV POOL" EQUIV_TOP=$(POOL) EQUIV_RTL='$(POOL_RTL)' \
+equiv-pool: $(call on_build,$(CHECK_TOP_SYNTH)/$(POOL).v $(EQUIV_POOL_NETLIST))
+	@EQUIV_TITLE="EQUIV POOL" EQUIV_TOP=$(POOL) EQUIV_RTL='$(CHECK_TOP_RTL)' \
 	  EQUIV_LIBS='$(SYNTH_STD_LIBS) $(POOL_PARTITION_SLOW)' EQUIV_NETLIST=$(EQUIV_POOL_NETLIST) \
-	  EQUIV_STAGES=$(POOL_SYNTH)/stages EQUIV_CLOCKS='clk pclk tck shift_clk0 shift_clk1 shift_clk2' \
+	  EQUIV_STAGES=$(CHECK_TOP_SYNTH)/stages EQUIV_CLOCKS='clk pclk tck shift_clk0 shift_clk1 shift_clk2' \
 	  EQUIV_CONSTANTS='$(EQUIV_HELD)' EQUIV_REMOVED=scan_out \
 	  EQUIV_OUT=$(CHECKS_BUILD)/equiv_pool$(if $(EQUIV_FAULT),_fault) EQUIV_FAULT=$(EQUIV_FAULT) $(EQUIV_RUN)
 

@@ -12,10 +12,12 @@ REPORTS_BIST ?= build/checks/bist_gates_final
 REPORTS_BIST_FAULT ?= build/checks/bist_gates_final_stuck_bit
 # The run's name, for the excerpts' source line (optional)
 REPORTS_RUN ?=
+# The top's sign-off folder: release 1.1's top after ECO 1
+REPORTS_TOP_RUN ?= $(CHECK_TOP)
 
 .PHONY: reports
 reports:
 	@mkdir -p $(REPORTS_OUT)
 	python3 checks/report_excerpts.py $(REPORTS_SIGNOFF) $(REPORTS_OUT) --commit $$(git rev-parse --short HEAD) \
 	  --edge-log $(REPORTS_EDGE_LOG) --bist $(REPORTS_BIST) --bist-fault $(REPORTS_BIST_FAULT) \
-	  $(if $(REPORTS_RUN),--run $(REPORTS_RUN))
+	  --top-run $(REPORTS_TOP_RUN) $(if $(REPORTS_RUN),--run $(REPORTS_RUN))

@@ -14,6 +14,8 @@ import zlib
 
 CORNERS = ("SS", "TT", "FF")
 LEVELS = ("bev_partition", "bev_pool")
+# Sign-off folder of each level, the top's set by --top-run
+RUN_FOLDERS = {"bev_partition": "bev_partition", "bev_pool": "bev_pool"}
 NETS = ("VDD", "VSS")
 
 # Stagger groups by partition column, as the specification sets them
@@ -253,7 +255,7 @@ def crossing_order(key):
 def shift_hold_excerpt(signoff, commit, out):
     sections = []
     for level in LEVELS:
-        run_folder = os.path.join(signoff, level)
+        run_folder = os.path.join(signoff, RUN_FOLDERS[level])
         results = shift_hold_level(run_folder)
         keys = sorted({key for corner in CORNERS for key in results[corner]}, key=crossing_order)
         summary = []
@@ -286,7 +288,7 @@ def shift_hold_excerpt(signoff, commit, out):
 
     text = "\n\n".join([
         title("Shift-mode hold by stagger group"),
-        source_line("the sign-off runs", [os.path.join(signoff, level, "timing", "shift") for level in LEVELS],
+        source_line("the sign-off runs", [os.path.join(signoff, RUN_FOLDERS[level], "timing", "shift") for level in LEVELS],
                     commit),
         "Hold slack in shift mode at SS, TT and FF, with 5% OCV and 8 ps hold uncertainty, from the sign-off "
         "command's endpoint table (``sta.tsv``), checked against its path report (``hold.rpt``). Every hold "
@@ -457,7 +459,7 @@ def drop_map(path, drops, die_width, die_height, full_scale):
 
 def ir_excerpt(signoff, commit, out):
     runs = [("bev_partition", "func", "bev_partition"), ("bev_partition", "shift", "bev_partition_shift"),
-            ("bev_pool", "func", "bev_pool"), ("bev_pool", "shift", "bev_pool_shift")]
+            ("bev_pool", "func", RUN_FOLDERS["bev_pool"]), ("bev_pool", "shift", RUN_FOLDERS["bev_pool"] + "_shift")]
     results = {}
     rows = []
     for level, mode, folder in runs:
@@ -471,7 +473,7 @@ def ir_excerpt(signoff, commit, out):
                          f"{entry['limit']:g}", entry["status"].upper(), f"{literal(name)} ({x:.1f}, {y:.1f})"])
 
     # Top maps, one scale for both nets of a mode
-    _, pool_report = read_report(os.path.join(signoff, "bev_pool"))
+    _, pool_report = read_report(os.path.join(signoff, RUN_FOLDERS["bev_pool"]))
     die_width = pool_report["figures"].get("die_width_um")
     die_height = pool_report["figures"].get("die_height_um")
     if not die_width or not die_height:
@@ -832,7 +834,9 @@ def main():
     parser.add_argument("--bist-fault", required=True, help="folder of the memory BIST runs with a macro fault")
     parser.add_argument("--only", default="hold,ir,offsets,bist", help="excerpts to write, by comma")
     parser.add_argument("--run", default="", help="name of the run that the outputs came from")
+    parser.add_argument("--top-run", default="bev_pool", help="sign-off folder of the top, beside its _shift folder")
     arguments = parser.parse_args()
+    RUN_FOLDERS["bev_pool"] = arguments.top_run
     global RUN_NAME
     RUN_NAME = arguments.run
 

@@ -3,7 +3,7 @@
 TARGETS_OUT := build/targets
 TARGETS_RUN = $(VIEW_RUN) checks/targets.tcl
 TARGETS_PARTITION_DEF ?= $(PARTITION_FINAL)/$(PARTITION).def
-TARGETS_POOL_DEF ?= $(POOL_FINAL)/$(POOL).def
+TARGETS_POOL_DEF ?= $(CHECK_TOP_FINAL)/$(POOL).def
 
 # $(call targets_check,LEVEL,DEF,LEFS,LOG)
 targets_check = CHECK_LEVEL=$(1) CHECK_DEF=$(2) CHECK_LEFS='$(3)' $(TARGETS_RUN) > $(4) 2>&1

@@ -73,7 +73,8 @@
       "+test=resets",
       "+test=errors",
       "+test=bist",
-      "+test=shift"
+      "+test=shift",
+      "+test=bist_faults +stuck_cells"
     ]
   },
   "flow": {

@@ -176,3 +176,94 @@ is closed until its run passes, and the run records hold the results.
        angle-table accesses end with PSLVERR, and every partition holds itself
        disabled until BIST ends.
      - ``test=bist`` (TAP start, then APB enable and table accesses)
+
+Review of the bridge's power-on fix
+===================================
+
+Release 1.1 changes the APB bridge by an ECO (``eco/rtl.patch``). The change
+was reviewed by a reader who had no part in it, from the specification's
+Resets and bridge sections and the patch. The reviewer worked both release
+orders at power-on, each reset alone and both together, the flush and blocked
+handshakes, every ``pclk`` ratio that the specification allows and the
+synchronizers whose bits change on the same edge, cycle by cycle and in a
+bench of the bridge alone, and ran the four-state reset check on the patched
+top's synthesized netlist. Row F1 is the fault itself. Rows N1 to N8 are the
+review's findings, all notes, none of which calls for an RTL change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 31 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - With ``rst_n`` released before ``presetn``, release 1.0's core side
+       left reset while the APB side's request flop still held its power-on
+       value, and carried out one access with an arbitrary address and data.
+     - serious
+     - The core side keeps a two-flop copy of ``presetn`` on ``clk``, takes no
+       request while it is low, and clears ``blocked`` only once it is high.
+     - ``make power-on`` (forced and random power-on states, passes),
+       ``make power-on-frozen`` (fails on release 1.0 as it must),
+       ``test=power_on``, ``make reset-xprop-gates`` (both orders)
+   * - N1
+     - The sentence that a request not yet taken when ``presetn`` falls is
+       dropped holds only while ``clk`` is faster than half of ``pclk``. With
+       a 20 ns core clock the core side took it after ``presetn`` rose, which
+       is harmless: the flush waits for it.
+     - note
+     - The specification says so, and limits the sentence to its clocks.
+     - ``make power-on`` (abandoned requests never taken, at the
+       specification's clocks)
+   * - N2
+     - Nothing said when ``clk`` must run. With ``clk`` started after
+       ``presetn`` was released, an APB access waited without PREADY until the
+       core reset reached the bridge.
+     - note
+     - The specification and the integration notes say that ``clk`` runs
+       from power-on, while ``pclk`` may start later.
+     - none, since the case is outside the specification
+   * - N3
+     - The interface, the integration notes and this table still described
+       release 1.0.
+     - note
+     - Power-on and reset rows updated, and this section.
+     - none (documents)
+   * - N4
+     - The last PSLVERR after a core reset came up to 4.3 ``pclk`` cycles after
+       the release, against "up to 4" in the specification. The interface's
+       wording (an access that starts within 4 cycles) held.
+     - note
+     - The specification takes the interface's wording and bounds the last
+       answer at 5 ``pclk`` cycles.
+     - ``make power-on`` (PSLVERR timing against the later release)
+   * - N5
+     - PREADY could still rise in the first 2 or 3 ``pclk`` edges after
+       ``presetn`` fell, against "abandoned without PREADY".
+     - note
+     - The specification and the interface say that the APB side runs on
+       until its synchronizer has taken ``presetn``.
+     - ``make power-on`` (PREADY around ``presetn``)
+   * - N6
+     - The thin margin of ``rst_n``'s minimum (1.1 ns) is not load-bearing for
+       the bridge: core resets of 3 and 6 cycles passed every check of the
+       reviewer's bench.
+     - note
+     - none needed
+     - none
+   * - N7
+     - ``access_addr``, ``access_write`` and ``access_wdata`` still load on the
+       old condition, without the copy of ``presetn``. The extra loads come
+       only while the held fields are stable, and the register block reads
+       the fields only with ``access_valid`` or while the core side is busy.
+     - note
+     - none needed, which also keeps the ECO to three registers
+     - ``make power-on`` (every core access traced to a bench transfer)
+   * - N8
+     - The patch's header comment strings facts together.
+     - note
+     - Reworded.
+     - none

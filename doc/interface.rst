@@ -730,9 +730,17 @@ Where requests meet
        which is not reset.
    * - An APB access just after ``rst_n``
      - An access that starts within 4 ``pclk`` cycles after ``rst_n`` rises can
-       still end with PSLVERR. A later one is served.
+       still end with PSLVERR. A later one is served. Where ``presetn`` is still
+       low when ``rst_n`` rises, the 4 cycles count from the rise of
+       ``presetn``.
+   * - Power-on
+     - Both resets are asserted from power-on and may be released in either
+       order. ``clk`` runs from power-on and ``pclk`` may start later. The core
+       side takes no APB request until it has seen ``presetn`` high.
    * - ``presetn`` during an APB access
-     - The access is abandoned without PREADY. If the core side had taken it,
+     - The access is abandoned without PREADY once ``presetn`` has passed the
+       APB side's synchronizer (2 or 3 ``pclk`` edges, in which the APB side can
+       still raise PREADY). If the core side had taken it,
        it completes it, so a write may take effect. After ``presetn`` rises the
        APB side and the core side first agree through a flush that the core is
        idle, about 3 ``pclk`` cycles at the specification's clocks, and the

@@ -551,7 +551,19 @@ edge at least one edge before the logic behind them is reset, and rise only
 after it has left reset, so the neighbours see them change only on ``clk``
 edges. Every ``bev_clock_gate`` enables its clock while its reset is asserted,
 so registers behind a gate see the reset too. ``presetn`` resets the APB side
-of the bridge and ``trst_n`` the TAP.
+of the bridge and ``trst_n`` the TAP. The core side of the bridge keeps its own
+copy of ``presetn``, through a two-flop ``bev_sync`` on ``clk`` without reset,
+and takes no APB request while that copy is low.
+
+At power-on every register holds an arbitrary value until its reset has acted.
+``clk`` must run from power-on, and ``pclk`` may start later. Both resets must be asserted from
+power-on, each until it has lasted its minimum length with its clock running,
+and they may be released in either order. Until ``presetn`` has acted, a
+request flop on the APB side that powers up high looks like a request, with an
+arbitrary address and data. The core side therefore holds ``blocked`` after a
+core reset until its copy of ``presetn`` is high, and takes no request while
+the copy is low. Release 1.0's bridge lacks the copy, and can carry out such a
+request when ``rst_n`` is released first.
 
 No port accepts a transfer while the logic behind it is in reset. While the
 core is in reset ``s_col_tready``, ``m_rec_tvalid``, ``s_col_free`` and ``irq``
@@ -586,13 +598,22 @@ Minimum lengths
        synchronizer on ``pclk``. It is certain to sample it only if the reset
        lasts longer than one ``pclk`` period (10 ns, 13.5 cycles) after the one
        cycle that the ``clk`` synchronizer can lose, which needs 15 cycles. We
-       take 16, which leaves 1.1 ns.
+       take 16, which leaves 1.1 ns. The core side's copy of ``presetn`` shows a
+       ``presetn`` that is low from power-on within three edges, well inside
+       that length.
    * - ``presetn``
      - 4 ``pclk`` cycles (40 ns)
      - The two-flop synchronizer on ``pclk`` takes the falling edge on the
        second or third edge, and the APB side's registers clear on the next. In
        that time the synchronizers that bring the acknowledge and the core's
-       reset state into ``pclk`` (two flops each, not reset) are refreshed.
+       reset state into ``pclk`` (two flops each, not reset) are refreshed. The
+       first edge is missed only when ``presetn`` falls just ahead of it, so the
+       registers have cleared at least one ``pclk`` period, less a flop's setup
+       time, before ``presetn`` rises. The core side's copy of ``presetn`` rises
+       two or three ``clk`` cycles after ``presetn``, by which time the cleared
+       request and the raised flush have long crossed the request synchronizer
+       (three ``clk`` cycles, 2.2 ns, against 10 ns). A slower ``pclk`` only
+       widens that margin.
    * - ``trst_n``
      - 2 ``tck`` cycles (40 ns)
      - The TAP's flops are reset asynchronously. The two-flop synchronizers
@@ -621,15 +642,29 @@ A reset of one domain alone
        column that the source resumes after the reset arrives without its
        first beats, is taken as a new record with an early TLAST, and is
        discarded and counted as a length error. The APB side is not reset. It
-       ends every access with PSLVERR while it sees the core in reset, and for
-       up to 4 ``pclk`` cycles after ``rst_n`` rises. The TAP is not reset, and a
+       ends every access with PSLVERR while it sees the core in reset, and an
+       access that starts (PSEL rises) within 4 ``pclk`` cycles after ``rst_n`` rises can
+       still end with PSLVERR (the last such answer comes up to 5 ``pclk``
+       cycles after the rise). Where ``presetn`` is still low when ``rst_n``
+       rises, as at a power-on that releases the core first, the core side
+       holds ``blocked`` until its copy of ``presetn`` is high, and those
+       cycles then count from the rise of ``presetn``. The TAP is not reset, and a
        BIST START level that is already high when the core leaves reset does
        not start BIST. A running BIST is abandoned, so the macros hold no valid
        data and the angle tables must be reloaded.
    * - ``presetn``
      - The APB side is reset and an access in progress is abandoned without
+       PREADY once ``presetn`` has passed the APB side's synchronizer. In the
+       2 or 3 ``pclk`` edges before, the APB side runs on and can still raise
        PREADY. The core side completes what it had taken, so an abandoned write
-       may have taken effect. ``presetn`` also raises a flush flag, which
+       may have taken effect. From two or three ``clk`` cycles after
+       ``presetn`` falls until as long after it rises, the core side takes no
+       new request, so at the specification's clocks a request that it had
+       not yet taken is dropped. With a core clock slower than half of
+       ``pclk`` it can still be taken after ``presetn`` rises, and the flush
+       then waits for it. Release 1.0's bridge takes such a request until the
+       APB side's own reset clears it, with the request's own fields.
+       ``presetn`` also raises a flush flag, which
        crosses to the core side, and the APB side starts no access until the
        core side has answered that it is idle and the flag has fallen again.
        The first access after ``presetn`` rises therefore waits about 3 ``pclk``

@@ -70,19 +70,3 @@ reason = "state is a 3-bit code with six states, each with its own arm; the defa
 patch = "tests/faults/stuck_bit.patch"
 fails = "bench"
 
-# Memory BIST with a stuck cell in one macro of every partition, rotated over
-# all 13 macros by the macro models, through the top as the main bench is
-[[extra_bench]]
-top = "bev_tb"
-files = [
-  "rtl/bev_col_dist.sv",
-  "rtl/bev_rec_merge.sv",
-  "rtl/bev_apb_bridge.sv",
-  "rtl/bev_regs.sv",
-  "rtl/bev_mbist_ctrl.sv",
-  "rtl/bev_tap.sv",
-  "rtl/bev_reset_ctrl.sv",
-  "rtl/bev_pool.sv",
-  "tb/bev_tb.sv",
-]
-plusargs = ["+test=bist_faults +stuck_cells"]

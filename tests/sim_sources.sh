@@ -1,5 +1,6 @@
 #!/bin/bash
 # Writes the source list of a check run; usage: tests/sim_sources.sh rtl|gates BENCH OUT_DIR [FAULT_PATCH]
+# The RTL is copied from CHECK_RTL_DIR (rtl by default).
 set -eu
 
 design=$1
@@ -15,7 +16,7 @@ rm -rf "$out/design"
 mkdir -p "$out/design"
 
 # A fault patch goes into a copy of the RTL, never into the checkout
-cp -r rtl "$out/design/rtl"
+cp -r "${CHECK_RTL_DIR:-rtl}" "$out/design/rtl"
 if [ -n "$fault" ]; then
   if [ ! -f "$fault" ]; then
     echo "fault patch $fault not found"
