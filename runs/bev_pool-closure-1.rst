@@ -45,7 +45,7 @@ What changed, one run each:
   the routed ECO. Its own timing then read +5.0 ps. The flow's final report
   read -23.6 ps, and flat timing -16.2 ps, both on ``m_rec_tready`` to the
   slice's output register: the port budgets count from a reference register
-  that the SDC's mean-arrival helper picks afresh in each session, and the
+  that the SDC's mean-arrival procedure picks afresh in each session, and the
   shared clock path with it, worth up to 25 ps of pessimism removal, differs
   between the picks. On that layout flat timing passed shift at SS and FF
   and func at FF, and the edge offsets passed at every corner (SS derated:

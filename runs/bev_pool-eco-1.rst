@@ -63,7 +63,7 @@ The ECO added 1,256 hold buffers, resized 18 cells and routed 1,563 nets again
 in 109 s, with no router violation. Sign-off's slack check then failed only
 on the func setup rows that were already open. Func setup in the ECO's own
 timing moved 8 ps because the port budgets count from the mean arrival at a
-reference register that the helper of the sign-off SDC picked afresh after
+reference register that the SDC's mean-arrival procedure picked afresh after
 the ECO, which shares less clock path with the launching registers. Sign-off
 did not move.
 

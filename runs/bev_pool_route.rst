@@ -47,8 +47,8 @@ The router closed the top in 26 s with no violations (bev_pool-route-1). The
 final report stopped at the M8 and M9 mesh, which the platform gives no
 resistance; a step before it sets the extraction rules' values. The first
 whole sign-off of the top (bev_pool-signoff-full-1, on the route of the
-previous partition views) was killed for memory while helpers' runs shared
-the machine, after its first dozen checks; it showed 107 unlisted clock
+previous partition views) was killed for memory while other builds and
+sign-off runs shared the machine, after its first dozen checks; it showed 107 unlisted clock
 crossings, now listed with their schemes.
 
 The second (bev_pool-signoff-full-2, on bev_pool-final-4) passed 26 checks
