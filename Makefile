@@ -16,6 +16,7 @@ include checks/targets.mk
 include checks/timing.mk
 include handoff.mk
 include reports.mk
+include handoff_extra.mk
 
 SIGNOFF := signoff
 LEVELS := bev_partition bev_pool

@@ -80,12 +80,14 @@ bist-gates:
 # Scan shift
 # A pattern through every chain of the level in shift mode, the top's with
 # its six partitions and the three staggered shift clocks. Lengths and
-# polarities come from the flow's chain files, which must agree with a trace
-# of the netlist. SCAN_SHIFT_FAULT names a script that breaks a chain in a
-# copy of the partition netlist.
-CHECK_PARTITION_CHAINS ?= build/bev_partition/scan/chains.txt
-CHECK_POOL_SEGMENTS ?= build/bev_pool/scan/segments_after_tree.txt
-export CHECK_PARTITION_CHAINS CHECK_POOL_SEGMENTS
+# polarities come from the scan chain files of the hand-off, which
+# handoff_extra.mk writes from the final databases and makes prerequisites
+# of these targets, and a trace of the netlist must agree with them flop by
+# flop. SCAN_SHIFT_FAULT names a script that breaks a chain in a copy of the
+# partition netlist.
+CHECK_PARTITION_CHAINS ?= $(PARTITION_BUILD)/scan/$(PARTITION)_scan_chains.txt
+CHECK_POOL_CHAINS ?= build/$(or $(CHECK_TOP),$(POOL))/scan/$(POOL)_scan_chains.txt
+export CHECK_PARTITION_CHAINS CHECK_POOL_CHAINS
 SCAN_SHIFT_FAULT ?=
 scan_shift_build = $(call check_build,scan_shift_$(1)_$(CHECK_NETLISTS),$(SCAN_SHIFT_FAULT))
 scan_shift_run = $(call sim_command,$(call scan_shift_build,$(1))/sources.f,scan_shift_$(1)_tb,$(sim_gate_level) \

@@ -13,7 +13,7 @@ cells=${CHECK_CELL_MODELS:-}
 partition_netlist=${CHECK_PARTITION_NETLIST:-}
 pool_netlist=${CHECK_POOL_NETLIST:-}
 chains=${CHECK_PARTITION_CHAINS:-}
-segments=${CHECK_POOL_SEGMENTS:-}
+pool_chains=${CHECK_POOL_CHAINS:-}
 start=$(date +%s.%N)
 
 verdict() {
@@ -26,12 +26,12 @@ case $level in
   partition)
     count=8
     bench=tests/scan_shift_partition_tb.sv
-    inputs="$cells $partition_netlist $chains ${chains%.txt}_order.txt"
+    inputs="$cells $partition_netlist $chains"
     ;;
   pool)
     count=16
     bench=tests/scan_shift_pool_tb.sv
-    inputs="$cells $partition_netlist $chains ${chains%.txt}_order.txt $pool_netlist $segments ${segments%.txt}_order.txt"
+    inputs="$cells $partition_netlist $chains $pool_netlist $pool_chains"
     ;;
   *)
     echo "level must be partition or pool, not $level"
@@ -50,9 +50,9 @@ for input in $inputs; do
   fi
 done
 if [ -z "$cells" ] || [ -z "$partition_netlist" ] || [ -z "$chains" ] || \
-   { [ "$level" = pool ] && { [ -z "$pool_netlist" ] || [ -z "$segments" ]; }; }; then
+   { [ "$level" = pool ] && { [ -z "$pool_netlist" ] || [ -z "$pool_chains" ]; }; }; then
   echo "FAIL  CHECK_CELL_MODELS, CHECK_PARTITION_NETLIST, CHECK_PARTITION_CHAINS and, for the top,"
-  echo "      CHECK_POOL_NETLIST and CHECK_POOL_SEGMENTS must name the inputs"
+  echo "      CHECK_POOL_NETLIST and CHECK_POOL_CHAINS must name the inputs"
   missing=1
 fi
 if [ $missing -ne 0 ]; then
@@ -68,7 +68,9 @@ if [ "$level" = pool ]; then
   cp "$pool_netlist" "$out/design/bev_pool.v"
 fi
 if [ -n "$fault" ]; then
-  if ! python3 "$fault" "$out/design/bev_partition.v" "${chains%.txt}_order.txt"; then
+  # The fault script takes the partition's flops as lines of chain and name.
+  awk '$1 == "flop" { print $2, $4 }' "$chains" > "$out/partition_order.txt"
+  if ! python3 "$fault" "$out/design/bev_partition.v" "$out/partition_order.txt"; then
     echo "FAIL  fault script $fault did not apply"
     verdict FAIL
     exit 1
@@ -76,11 +78,10 @@ if [ -n "$fault" ]; then
 fi
 
 # Chain trace and expected figures
-trace_options=(--partition-netlist "$out/design/bev_partition.v" --chains "$chains"
-  --chains-order "${chains%.txt}_order.txt" --options "$out/chains.f")
+trace_options=(--partition-netlist "$out/design/bev_partition.v" --partition-chains "$chains"
+  --options "$out/chains.f")
 if [ "$level" = pool ]; then
-  trace_options+=(--pool-netlist "$out/design/bev_pool.v" --segments "$segments"
-    --segments-order "${segments%.txt}_order.txt")
+  trace_options+=(--pool-netlist "$out/design/bev_pool.v" --pool-chains "$pool_chains")
 fi
 python3 tests/scan_shift_chains.py "${trace_options[@]}" > "$out/trace.log" 2>&1
 trace_status=$?
@@ -114,7 +115,7 @@ for ((j = 0; j < count; j++)); do
   if [ "$level" = partition ]; then
     pieces="partition chain $j"
   else
-    pieces="partition chain $((j % 8))|top segment $j|chain $j"
+    pieces="partition chain $((j % 8))|chain $j"
   fi
   trace_faults=$(grep -E "^trace FAIL ($pieces)[: ]" "$out/trace.log" | sed 's/^trace FAIL //')
   passes=$(grep -cE "^SCAN chain $j PASS: " "$out/sim.log")

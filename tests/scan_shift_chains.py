@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Scan chains traced through the final netlists and held against the flow's chain files."""
+"""Scan chains traced through the final netlists and held against the scan chain files."""
 
 import argparse
 import re
@@ -7,6 +7,7 @@ import sys
 
 TOKEN = re.compile(r"\\\S+|[A-Za-z_][A-Za-z0-9_$]*|\d+'[bBhHdDoO][0-9a-fA-FxXzZ_]+|\d+|\S")
 PARTITIONS = {0: ["u_part2", "u_part1", "u_part0"], 1: ["u_part5", "u_part4", "u_part3"]}
+GROUPS = {"u_part0": 0, "u_part3": 0, "u_part1": 1, "u_part4": 1, "u_part2": 2, "u_part5": 2}
 
 
 class Module:
@@ -140,9 +141,12 @@ class Tracer:
         self.partition_chains = partition_chains
 
     def trace(self, net, source):
-        """Returns the path in shift order (flop names and partition crossings) and its polarity."""
-        path = []
-        inversions = 0
+        """Returns the path from source to net and the polarity at net.
+
+        The path holds each flop with the polarity of the value it holds, and
+        each partition crossing with the polarity at its scan input.
+        """
+        steps = []
         seen = set()
         while True:
             net = self.module.aliases.get(net, net)
@@ -157,102 +161,159 @@ class Tracer:
             cell, pins = self.module.instances[name]
             if self.partition_chains is not None and pin.startswith("scan_out["):
                 chain = int(pin[len("scan_out["):-1])
-                path.append((name, chain))
-                inversions += self.partition_chains[chain][1]
+                if chain not in self.partition_chains:
+                    raise ValueError(f"{name}/{pin} is no partition chain")
+                steps.append(("block", name, chain))
                 net = self.loads[(name, f"scan_in[{chain}]")]
             elif cell.startswith(("BUF", "HB")) and pin == "Y":
                 net = pins["A"][0]
             elif cell.startswith("INV") and pin == "Y":
-                inversions += 1
+                steps.append(("invert",))
                 net = pins["A"][0]
             elif cell.startswith("SDFH") and pin == "QN":
-                inversions += 1
-                path.append(name)
+                steps.append(("flop", name))
                 net = pins["SI"][0]
             else:
                 raise ValueError(f"scan path goes through {name} ({cell}/{pin})")
-        path.reverse()
-        return path, inversions % 2
+
+        path = []
+        inverted = 0
+        for step in reversed(steps):
+            if step[0] == "invert":
+                inverted ^= 1
+            elif step[0] == "flop":
+                path.append(("flop", step[1], inverted))
+                inverted ^= 1
+            else:
+                chain = self.partition_chains[step[2]]
+                path.append(("block", step[1], step[2], chain["length"], inverted))
+                inverted ^= chain["inverted"]
+        return path, inverted
 
 
-def read_chain_file(path):
+def polarity(word, where):
+    if word not in ("true", "inverted"):
+        raise ValueError(f"{where}: polarity {word}")
+    return int(word == "inverted")
+
+
+def polarity_name(inverted):
+    return "inverted" if inverted else "true"
+
+
+def read_chain_file(path, count):
+    """Chains of one level from its scan chain file, each with its records in shift order."""
     chains = {}
     with open(path) as table:
-        for line in table:
+        for number, line in enumerate(table, 1):
             fields = line.split()
             if not fields or fields[0].startswith("#"):
                 continue
-            if len(fields) != 6:
-                raise ValueError(f"{path}: unparsed line: {line.rstrip()}")
-            chains[int(fields[0])] = (fields[1], fields[2], int(fields[3]), int(fields[4]))
+            where = f"{path}:{number}"
+            kind = fields[0]
+            if kind == "chain" and len(fields) == 7:
+                chains[int(fields[1])] = {"ports": (fields[2], fields[3]), "length": int(fields[4]),
+                                          "inverted": polarity(fields[5], where), "clocks": fields[6],
+                                          "records": [], "next": 0}
+                continue
+            if kind not in ("flop", "block") or len(fields) != (7 if kind == "flop" else 9):
+                raise ValueError(f"{where}: unparsed line: {line.rstrip()}")
+            chain = chains.get(int(fields[1]))
+            if chain is None:
+                raise ValueError(f"{where}: record before its chain line")
+            if int(fields[2]) != chain["next"]:
+                raise ValueError(f"{where}: position {fields[2]}, expected {chain['next']}")
+            if kind == "flop":
+                chain["records"].append((("flop", fields[3], polarity(fields[4], where)), fields[5], fields[6]))
+                chain["next"] += 1
+            else:
+                length = int(fields[5])
+                chain["records"].append((("block", fields[3], int(fields[4]), length, polarity(fields[6], where)),
+                                         fields[7], fields[8]))
+                chain["next"] += length
+    if sorted(chains) != list(range(count)):
+        raise ValueError(f"{path}: chains {sorted(chains)}, expected 0 to {count - 1}")
+    for index, chain in chains.items():
+        if chain["next"] != chain["length"]:
+            raise ValueError(f"{path}: chain {index} has records for {chain['next']} flops, "
+                             f"its chain line {chain['length']}")
+        clocks = [record[1] for record in chain["records"]]
+        clocks = [clock for position, clock in enumerate(clocks) if position == 0 or clocks[position - 1] != clock]
+        if ",".join(clocks) != chain["clocks"]:
+            raise ValueError(f"{path}: chain {index} lists clocks {chain['clocks']}, its records {','.join(clocks)}")
     return chains
 
 
-def read_order_file(path):
-    order = {}
-    with open(path) as table:
-        for line in table:
-            fields = line.split(None, 1)
-            if len(fields) != 2:
-                raise ValueError(f"{path}: unparsed line: {line.rstrip()}")
-            order.setdefault(int(fields[0]), []).append(fields[1].strip().replace("\\", ""))
-    return order
+def describe(step):
+    if step[0] == "flop":
+        return f"{step[1]} ({polarity_name(step[2])})"
+    return f"{step[1]} chain {step[2]} of {step[3]} flops ({polarity_name(step[4])} at its input)"
 
 
-def compare(kind, index, files, ends, order, flops, inverted):
-    problems = []
-    source, sink, length, file_inverted = files
-    if (source, sink) != ends:
-        problems.append(f"chain file runs from {source} to {sink}, expected {ends[0]} to {ends[1]}")
-    if len(order) != length:
-        problems.append(f"order file lists {len(order)} flops, chain file {length}")
-    if len(flops) != length:
-        problems.append(f"netlist has {len(flops)} flops, chain file {length}")
-    if inverted != file_inverted:
-        problems.append(f"netlist polarity {'inverted' if inverted else 'true'}, chain file "
-                        f"{'inverted' if file_inverted else 'true'}")
-    for position, (expected, found) in enumerate(zip(order, flops)):
+def compare(kind, index, chain, ends, path, inverted, plan_problems=()):
+    problems = list(plan_problems)
+    length = sum(1 if step[0] == "flop" else step[3] for step in path)
+    if chain["ports"] != ends:
+        problems.append(f"chain file runs from {chain['ports'][0]} to {chain['ports'][1]}, "
+                        f"expected {ends[0]} to {ends[1]}")
+    if length != chain["length"]:
+        problems.append(f"netlist has {length} flops, chain file {chain['length']}")
+    if inverted != chain["inverted"]:
+        problems.append(f"netlist polarity {polarity_name(inverted)}, chain file {polarity_name(chain['inverted'])}")
+    records = [record[0] for record in chain["records"]]
+    for position, (expected, found) in enumerate(zip(records, path)):
         if expected != found:
-            problems.append(f"flop {position} is {found} in the netlist, {expected} in the order file")
+            problems.append(f"step {position} is {describe(found)} in the netlist, {describe(expected)} "
+                            f"in the chain file")
             break
+    else:
+        if len(records) != len(path):
+            problems.append(f"netlist has {len(path)} steps, chain file {len(records)}")
     status = "FAIL" if problems else "pass"
-    print(f"trace {status} {kind} {index}: {len(flops)} flops, "
-          f"{'inverted' if inverted else 'true'}{'; ' + '; '.join(problems) if problems else ''}")
+    print(f"trace {status} {kind} {index}: {length} flops, "
+          f"{polarity_name(inverted)}{'; ' + '; '.join(problems) if problems else ''}")
     return not problems
+
+
+def plan_problems(j, chain):
+    """The top chain's partitions, clocks and groups against the plan."""
+    problems = []
+    records = chain["records"]
+    expected = [(name, j % 8) for name in PARTITIONS[j // 8]]
+    found = [(record[0][1], record[0][2]) for record in records if record[0][0] == "block"]
+    first = [(record[0][1], record[0][2]) for record in records[:3] if record[0][0] == "block"]
+    if first != expected or found != expected:
+        problems.append(f"chain file runs through {found}, expected {expected} before the top's flops")
+    for record in records:
+        step, clock, group = record
+        if step[0] == "block":
+            want = GROUPS[step[1]]
+        else:
+            want = 0
+        if (clock, group) != (f"shift_clk{want}", str(want)):
+            problems.append(f"chain file clocks {step[1]} on {clock} in group {group}, expected group {want}")
+            break
+    return problems
 
 
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--partition-netlist", required=True)
-    parser.add_argument("--chains", required=True)
-    parser.add_argument("--chains-order", required=True)
+    parser.add_argument("--partition-chains", required=True)
     parser.add_argument("--pool-netlist")
-    parser.add_argument("--segments")
-    parser.add_argument("--segments-order")
+    parser.add_argument("--pool-chains")
     parser.add_argument("--options", required=True)
     arguments = parser.parse_args()
 
-    chain_files = read_chain_file(arguments.chains)
-    chain_orders = read_order_file(arguments.chains_order)
-    if sorted(chain_files) != list(range(8)):
-        raise ValueError(f"{arguments.chains}: chains {sorted(chain_files)}, expected 0 to 7")
-    partition_chains = {j: (files[2], files[3]) for j, files in chain_files.items()}
+    partition_chains = read_chain_file(arguments.partition_chains, 8)
+    pool_chains = None
+    if arguments.pool_netlist is not None:
+        pool_chains = read_chain_file(arguments.pool_chains, 16)
 
-    # Expected figures, from the chain files alone
+    # Expected figures, from the chain file of the level alone
     options = []
-    if arguments.pool_netlist is None:
-        for j in range(8):
-            length, inverted = partition_chains[j]
-            options.append(f"+length_{j}={length} +inverted_{j}={inverted}")
-    else:
-        segment_files = read_chain_file(arguments.segments)
-        segment_orders = read_order_file(arguments.segments_order)
-        if sorted(segment_files) != list(range(16)):
-            raise ValueError(f"{arguments.segments}: segments {sorted(segment_files)}, expected 0 to 15")
-        for j in range(16):
-            length = segment_files[j][2] + 3 * partition_chains[j % 8][0]
-            inverted = (segment_files[j][3] + 3 * partition_chains[j % 8][1]) % 2
-            options.append(f"+length_{j}={length} +inverted_{j}={inverted}")
+    for j, chain in sorted((pool_chains or partition_chains).items()):
+        options.append(f"+length_{j}={chain['length']} +inverted_{j}={chain['inverted']}")
     with open(arguments.options, "w") as option_file:
         option_file.write("\n".join(options) + "\n")
     for line in options:
@@ -267,15 +328,17 @@ def main():
     tracer = Tracer(partition)
     for j in range(8):
         try:
-            flops, inverted = tracer.trace(f"scan_out[{j}]", f"scan_in[{j}]")
+            path, inverted = tracer.trace(f"scan_out[{j}]", f"scan_in[{j}]")
         except ValueError as problem:
             print(f"trace FAIL partition chain {j}: {problem}")
             passed = False
             continue
-        passed &= compare("partition chain", j, chain_files[j], (f"scan_in[{j}]", f"scan_out[{j}]"),
-                          chain_orders.get(j, []), flops, inverted)
+        clocks = {(record[1], record[2]) for record in partition_chains[j]["records"]}
+        problems = [] if clocks == {("clk", "-")} else [f"chain file clocks {sorted(clocks)}, expected clk"]
+        passed &= compare("partition chain", j, partition_chains[j], (f"scan_in[{j}]", f"scan_out[{j}]"),
+                          path, inverted, problems)
 
-    if arguments.pool_netlist is not None:
+    if pool_chains is not None:
         modules = read_netlist(arguments.pool_netlist)
         pool = modules.get("bev_pool")
         if pool is None:
@@ -288,20 +351,8 @@ def main():
                 print(f"trace FAIL chain {j}: {problem}")
                 passed = False
                 continue
-
-            # Partitions in plan order, then the top segment
-            crossings = [step for step in path if isinstance(step, tuple)]
-            expected = [(name, j % 8) for name in PARTITIONS[j // 8]]
-            if path[:3] != expected:
-                print(f"trace FAIL chain {j}: runs through {crossings} before its first top flop, "
-                      f"expected {expected}")
-                passed = False
-                continue
-            flops = path[3:]
-            segment_inverted = (inverted - 3 * partition_chains[j % 8][1]) % 2
-            ends = (f"{expected[-1][0]}/scan_out[{j % 8}]", f"scan_out[{j}]")
-            passed &= compare("top segment", j, segment_files[j], ends, segment_orders.get(j, []),
-                              flops, segment_inverted)
+            passed &= compare("chain", j, pool_chains[j], (f"scan_in[{j}]", f"scan_out[{j}]"), path, inverted,
+                              plan_problems(j, pool_chains[j]))
 
     print(f"trace {'PASS' if passed else 'FAIL'}")
     return 0 if passed else 1
