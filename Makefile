@@ -98,9 +98,10 @@ route-drc: views-partition final-pool final-eco1
 targets: $(call on_build,views-partition $(CHECK_TOP_BUILT))
 
 # Flat timing and shift edge offsets of the routed engine, against the open items
+# of the top that CHECK_TOP names
 flat-checks: $(call on_build,views-partition $(CHECK_TOP_BUILT))
-	@bash checks/open_item.sh flat-timing $(CHECK_OUT)/flat_timing.log '^FLAT FAIL' $(MAKE) --no-print-directory flat-timing
-	@bash checks/open_item.sh edge-offsets $(CHECK_OUT)/edge_offsets.log '^OFFSETS FAIL' $(MAKE) --no-print-directory edge-offsets
+	@bash checks/open_item.sh flat-timing-$(CHECK_TOP) $(CHECK_OUT)/flat_timing.log '^FLAT FAIL' $(MAKE) --no-print-directory flat-timing
+	@bash checks/open_item.sh edge-offsets-$(CHECK_TOP) $(CHECK_OUT)/edge_offsets.log '^OFFSETS FAIL' $(MAKE) --no-print-directory edge-offsets
 
 # Coverage of lines and branches at both levels, from RTL freeze on
 coverage: eco-sources
@@ -168,6 +169,7 @@ signoff: views-partition final-eco1
 	$(MAKE) floorplan-check
 	$(MAKE) power-on
 	$(MAKE) power-on-frozen
+	$(MAKE) supply-currents-fault
 
 # Release 1.0's top, as it was signed off, with the project's checks on it
 .PHONY: signoff-release-1.0

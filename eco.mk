@@ -129,5 +129,9 @@ $(ECO1_FINAL)/$(POOL).def: $(ECO1_STAMPS)/final
 	  > $(ECO1_FINAL)/timing.log 2>&1 || { tail -20 $(ECO1_FINAL)/timing.log; exit 1; }
 	@grep '^final timing:' $(ECO1_FINAL)/timing.log
 
+# Cells and nets that the ECO changed, against release 1.0's final DEF
+$(ECO1_FINAL)/touched.rpt: $(ECO1_FINAL)/$(POOL).def eco/touched.py
+	python3 eco/touched.py $(POOL_FINAL)/$(POOL).def $< --out $@
+
 .PHONY: final-eco1
-final-eco1: $(ECO1_FINAL)/$(POOL).def
+final-eco1: $(ECO1_FINAL)/$(POOL).def $(ECO1_FINAL)/touched.rpt

@@ -33,3 +33,20 @@ bev_pool,setup_slack_ns,0.009436
 bev_pool,synth_cells,34574
 bev_pool,timed_endpoints,77328
 bev_pool,wire_length_um,1.64409e+06
+bev_pool_eco1,bench_column_cycles,4096
+bev_pool_eco1,bench_lanes,48
+bev_pool_eco1,bench_shift_toggle_from_ns,23523
+bev_pool_eco1,bench_shift_toggle_to_ns,28518
+bev_pool_eco1,cell_area_um2,12230.7
+bev_pool_eco1,core_area_um2,312918
+bev_pool_eco1,die_area_um2,318067
+bev_pool_eco1,excepted_endpoints,279
+bev_pool_eco1,exceptions,27
+bev_pool_eco1,hold_slack_ns,0.013034
+bev_pool_eco1,lane_cycles_per_column,196608
+bev_pool_eco1,max_delays_ns,10.7407
+bev_pool_eco1,period_ns,0.7407
+bev_pool_eco1,power_mw,544.549
+bev_pool_eco1,setup_slack_ns,0.009418
+bev_pool_eco1,synth_cells,34575
+bev_pool_eco1,wire_length_um,1.64419e+06
