@@ -122,15 +122,17 @@ reset-xprop-gates:
 # The source checks run beside the layout, which takes most of the time. The
 # layout's own steps stay in one make, one after another (-j1), since several
 # of them call make again on the same stage stamps. The checks of the placed
-# levels run beside the routing, and the checks of the routed levels side by
-# side once it ends, all of them on the finished build (CHECKS_ON_BUILT=1).
-# The equivalence checks take 8 threads each and go one after another.
+# levels run beside the routing. ECO 1 then runs beside the checks of the
+# partition, which need nothing of the top, and the checks of the released
+# top follow side by side, all of them on the finished build
+# (CHECKS_ON_BUILT=1).
 ci-sources: model-check cases-check design-check mutants coverage power-on power-on-frozen
 
 CI_PLACED_CHECKS := floorplan-check early
-CI_ROUTED_CHECKS := ci-equiv targets flat-checks scan-sim bist-gates reset-xprop-gates
+CI_PARTITION_CHECKS := equiv-partition equiv-fault scan-shift-partition
+CI_ROUTED_CHECKS := equiv-pool targets flat-checks scan-shift-pool bist-gates reset-xprop-gates
 
-.PHONY: ci-routed ci-placed-checks ci-equiv
+.PHONY: ci-routed ci-placed-checks ci-eco ci-partition-checks
 ci-layout: place-partition place-pool
 	$(MAKE) --no-print-directory -j2 -k --output-sync=target ci-placed-checks ci-routed
 	$(MAKE) --no-print-directory -j6 -k --output-sync=target CHECKS_ON_BUILT=1 $(CI_ROUTED_CHECKS)
@@ -139,10 +141,14 @@ ci-placed-checks:
 	$(MAKE) --no-print-directory -j1 CHECKS_ON_BUILT=1 $(CI_PLACED_CHECKS)
 
 ci-routed:
-	$(MAKE) --no-print-directory -j1 views-partition final-pool final-eco1 stage-slack route-drc
+	$(MAKE) --no-print-directory -j1 views-partition final-pool
+	$(MAKE) --no-print-directory -j2 -k --output-sync=target ci-eco ci-partition-checks
 
-ci-equiv:
-	$(MAKE) --no-print-directory -j1 equiv-partition equiv-pool equiv-fault
+ci-eco:
+	$(MAKE) --no-print-directory -j1 final-eco1 stage-slack route-drc
+
+ci-partition-checks:
+	$(MAKE) --no-print-directory -j1 CHECKS_ON_BUILT=1 $(CI_PARTITION_CHECKS)
 
 ci:
 	@mkdir -p $(CHECK_OUT)
