@@ -21,6 +21,13 @@ clean clone of commit ``bc8eb71``), and the views come from the signed-off
 databases. The release run rebuilt the top's layout of bev_pool-final-30. The
 project's own checks pass on it (run release-1; see Known limits).
 
+Release 1.1 changes the APB bridge by an ECO on that top (*BEV pooling
+engine releases*), and its release run is not finished: the partition
+passed (run partition-release-1.1) and the top after the ECO failed only its
+record check (run bev_pool_eco1-release-1.1). Unless a figure names a run of
+1.1, it is release 1.0's. The resets, port budgets, scan chain files and
+hand-off sections below already describe 1.1.
+
 
 Outline and layers
 ==================
@@ -196,20 +203,29 @@ every other port from ``shift_clk0``. The exceptions at the pins are:
   releases it with ``tck`` stopped.
 * ``irq`` is a level from a ``clk`` register, bounded to 10 ns, and the SoC
   must synchronize it.
+* ``presetn`` also reaches the bridge's core side, through a two-flop
+  synchronizer on ``clk`` (from release 1.1), and that crossing is bounded to
+  10 ns.
 
-The constraints take their port reference from a procedure of the sign-off command
-(``at_mean_arrival``), so an SDC for another timer needs that reference
-written out as a latency. It is not yet shown that the hand-off SDC does so,
-which we list as a gap.
+The committed constraints take their port reference from a procedure of the
+sign-off command (``at_mean_arrival``), which no other site has. The hand-off
+therefore carries an SDC of each mode for each corner that stands alone: each
+port budget holds its reference as a number for that corner (the mean clock
+arrival at a register near the mean), so the budgets read as plain delays
+against the clock with propagated clocks, and some output delays are
+negative. ``make handoff`` reads every one back in a fresh timer session and
+requires each budgeted port's setup and hold slack to equal the committed
+SDC's within 1 ps. Each file holds for its own corner only.
 
 
 Resets
 ======
 
-All three resets are active low and asserted asynchronously. ``rst_n`` is
-released through a synchronizer on ``clk``, so ``clk`` and ``pclk`` must run
-while it is low. The specification sets no order between the resets, and each
-can be asserted alone with the effects that it lists.
+All three resets are active low and asserted asynchronously. ``clk`` must run
+from power-on, and ``pclk`` while ``presetn`` is low, though at power-on
+``pclk`` may start later than ``clk``. From release 1.1 the resets may be
+released in either order, and each can be asserted alone with the effects
+that the specification lists. Release 1.0 needs ``presetn`` released first.
 
 ===========  ==========  ============================  ============================================
 Reset        Domain      Minimum low time              Note
@@ -254,13 +270,66 @@ chain 8 + j runs through ``u_part5``, ``u_part4``, ``u_part3`` and top segment
 the offset adds to hold. Each partition chain holds 1,097 or 1,098 flops and
 each engine chain 4,424 to 4,428 flops (run release-1). A chain of odd
 length comes out inverted, because the scan flop has only an inverted output.
-The exact length and polarity of each chain are in the flow's chain files,
-which are not among the hand-off views (a gap). The TAP and the reset
-synchronizers are off the chains.
+The order, length and polarity of every chain are in the scan chain files
+(below). The TAP, the reset synchronizers and the bridge's synchronizer of
+``presetn`` on ``clk`` are off the chains.
 
 Only shift is timed. Capture pulses reach the groups at the same offsets, so
 a pattern set must treat each group as a separate capture clock. No pattern
 set or capture timing is delivered with the engine.
+
+Scan chain files
+----------------
+
+``make handoff`` puts one scan chain file into each level's hand-off folder,
+``bev_partition_scan_chains.txt`` and ``bev_pool_scan_chains.txt``. Make traces
+every chain in the level's final database, from ``scan_out`` back to
+``scan_in``, and writes the file from that trace. The scan shift simulation
+reads its lengths and polarities from the same files, and a trace of the final
+netlist must agree with them flop by flop, so a file that does not match the
+netlist fails that check.
+
+Each line is one record with its fields separated by spaces, and ``#`` starts
+a comment. Every chain has a chain record, followed by its flops and
+partition chains in order from ``scan_in`` to ``scan_out``.
+
+======  ====================================================  ==================================
+Record  Fields                                                Stands for
+======  ====================================================  ==================================
+chain   CHAIN SCAN_IN SCAN_OUT LENGTH OUT_POLARITY CLOCKS     one chain and its length in flops
+flop    CHAIN POSITION INSTANCE POLARITY CLOCK GROUP          one scan flop of this level
+block   CHAIN POSITION INSTANCE BLOCK_CHAIN LENGTH POLARITY   one partition chain of LENGTH flops
+        CLOCK GROUP
+======  ====================================================  ==================================
+
+POSITION counts the flops between ``scan_in`` and the record, so a bit that
+enters at ``scan_in`` reaches the flop at position p after p + 1 shift cycles
+and leaves at ``scan_out`` after LENGTH. POLARITY is ``true`` where the flop
+holds that bit and ``inverted`` where it holds the complement. The scan flop
+(SDFH) has only an inverted output, so the polarity alternates along a chain,
+and OUT_POLARITY gives that of ``scan_out``. CLOCK is the port of the level
+whose shift pulse clocks the flop, and GROUP its stagger group. The
+partition's file gives ``clk`` and ``-`` here, since each instance takes the
+group of its column. Instance names are those of the final netlist without
+Verilog's escape (``\name`` followed by a space).
+
+At the top, each partition chain is one block record that refers to the
+partition's file. Its POLARITY is that of the data at the instance's
+``scan_in`` pin. A flop inside the partition holds the polarity that the
+partition's file gives it where the block record says ``true``, and the
+opposite where it says ``inverted``. Chain 0 of the engine, for example, begins
+as follows in release 1.1's final databases (as in 1.0's)::
+
+  chain 0 scan_in[0] scan_out[0] 4424 true shift_clk2,shift_clk1,shift_clk0
+  block 0 0 u_part2 0 1097 true shift_clk2 2
+  block 0 1097 u_part1 0 1097 inverted shift_clk1 1
+  block 0 2194 u_part0 0 1097 true shift_clk0 0
+  flop 0 3291 u_rec_merge.gen_fifo[0].gen_entry[4].entry[51]$_DFF_P_ inverted shift_clk0 0
+
+Partition chain 0 holds 1,097 flops and its output is inverted, so ``u_part1``
+takes the data inverted and ``u_part0`` true again. The flop at position 3291
+is the first of top segment 0.
+
 
 
 Memory BIST
@@ -307,7 +376,13 @@ Liberty    SS (0.63 V, 100 C), TT (0.7 V, 25 C),       Macro timing is typical o
 Netlist    none                                        Final routed netlist, with the scan chains
 SPEF       SS, TT, FF                                  The run reads the same wire capacitance (276.2 pF)
                                                        at all three corners (bev_pool-release-1)
-SDC        func, shift                                 See Port budgets for the port reference
+SDC        func and shift, each at SS, TT and FF       Stand-alone, read back to the committed SDC's
+                                                       port slacks within 1 ps (see Port budgets)
+Chains     none                                        Scan chain file (see Test mode)
+Latency    SS, TT, FF                                  Mean, earliest and latest arrival of every clock
+                                                       at the registers and at each partition's clk pin
+Currents   func, shift                                 Current of each bump (top) or supply strap
+                                                       (partition) from the sign-off IR runs
 =========  ==========================================  ==================================================
 
 ``make reports`` writes short excerpts of the last sign-off into

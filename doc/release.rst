@@ -1,6 +1,123 @@
 =======================================
-BEV pooling engine release 1.0
+BEV pooling engine releases
 =======================================
+
+Release 1.1
+===========
+
+Release 1.1 of the Lachlan-BEV pooling engine is release 1.0's engine with
+one functional change, made as an ECO on 1.0's final top, and a hand-off that
+the chip team can use as delivered. It is **not yet released**: its release
+run (release-1.1, on a clean clone of commit ``159adaf``) signed off the
+partition, and the top after the ECO failed one check, record, as below. The
+run record is ``runs/release-1.1.rst``.
+
+The fault
+---------
+
+With ``rst_n`` released before ``presetn``, release 1.0's bridge leaves core
+reset while the APB side's registers still hold their power-on values. A
+request flop that powers up high then looks like a request, and the core
+side carries out one access with an arbitrary address and data, which can
+write a register that nobody addressed. The power-on check shows it on 1.0's
+RTL: its forced runs write ``IRQ_ENABLE`` or a partition's ``CTRL`` before
+any APB transfer (``make power-on-frozen``, where those runs are listed misses
+that must fail). In 1.0 the four-state reset check had listed the same cause
+as a miss on the netlists.
+
+The fix gives the bridge's core side its own copy of ``presetn``, through a
+two-flop synchronizer on ``clk``. The core side takes no request while the
+copy is low, and after a core reset ``blocked`` falls only once the copy is
+high. The specification's Resets section gives the rules and their
+derivation, and a review of the change (*Design review*, rows F1 and N1 to
+N8) found no defect.
+
+The ECO
+-------
+
+The frozen RTL, bench, constraints and flow are unchanged, so ``make`` still
+rebuilds 1.0's databases. ``eco/rtl.patch`` and ``eco/tb.patch`` are applied
+to a copy, the patched top is synthesized with 1.0's settings, and the ECO
+stage starts from 1.0's final routed top: the cones of the three bridge
+registers whose next state changes (17 cells) and the two new registers go
+in beside the bridge, 3 cells that fed only the old logic are swept, every
+other cell stays locked, and 49 nets are routed again. The partition is
+unchanged and keeps its 1.0 views. ``signoff/bev_pool_eco1.toml`` signs the
+top off after the ECO with the same locked limits, a ``[frozen]`` table
+against 1.0's final layout and goals on the ECO's size; its bench runs the
+new ``test=power_on`` and takes the BIST fault run into the main bench, as
+the partition's does. ``runs/bev_pool-eco1-1.rst`` is the ECO's run record.
+
+Verdicts of release-1.1
+-----------------------
+
+=================  ======================================================  =========================
+Level              Verdict                                                 Run
+=================  ======================================================  =========================
+``bev_partition``  SIGNOFF PASS, 30 checks passed, 4 not applicable,       partition-release-1.1
+                   mutants 29 of 30 and 19 of 20 (mutant 94 caught)
+``bev_pool_eco1``  SIGNOFF FAIL, 31 checks passed, record failed,          bev_pool_eco1-release-1.1
+                   2 not applicable
+=================  ======================================================  =========================
+
+The top's record check failed because ``runs/signoff.csv`` had no row for
+``timed_endpoints``: the run that recorded the ECO's figures
+(bev_pool_eco1-record-1) named only the checks whose figures it meant to
+record, and ``timed_endpoints`` comes from the constrained check. Every other
+check passed, among them frozen (no change to ports, pins, pin order, outline,
+clock tree or placement beyond the listed cells), goals (19 cells added, 3
+removed, 0 moved, 0 resized, 49 nets rerouted, against 19, 14, 0, 0 and 70),
+levels, slack (setup +9.4 ps at SS, hold +13.0 ps), IR (1.26% VDD, 1.31% VSS
+at 544.5 mW), and mutants (28 of 30 and 20 of 20, with the BIST fault run in
+the main bench). ``make signoff`` stopped at that failure, so the shift power
+and IR runs, the project's checks, ``make handoff`` and ``make reports`` did
+not run in release-1.1. The missing row has been recorded since
+(bev_pool_eco1-record-2), and the release run is to be repeated on a clean
+clone.
+
+On the development build the same ECO passed the project's checks
+(``runs/bev_pool-eco1-1.rst``): the reset check in both orders on its
+netlists, scan shift, memory BIST, targets and the edge offsets, with flat
+timing listed.
+
+Open items of 1.1
+-----------------
+
+* The release run, as above.
+* Flat timing of the top after the ECO reads -2.9 ps at SS on
+  ``m_rec_tready`` to ``u_rec_merge.port_beat[186]`` (run flat-timing-12),
+  where release 1.0 read +1.5 ps on the same path. The ECO did not touch
+  that path. The port budgets count from the register nearest the mean clock
+  arrival, the candidates lie within 1e-5 ps of each other, and the ECO's two
+  clock sinks moved the pick to a register that shares less clock path with
+  the capture register. A repair of the path lies outside the bridge, which
+  the ECO's goals exclude, so the row is listed in ``signoff/pending``. One
+  attempt was made (the ECO as built), against the three that a miss needs
+  before it stays listed for good.
+* CI took 33 minutes 6 seconds on a clean clone of ``159adaf`` and 45 minutes
+  21 seconds on one of ``9401533``, each beside the release run, which held
+  most of the machine. No idle measurement of 1.1's CI was made. ECO 1 adds
+  about 4 minutes to the layout's line, and ``9401533`` runs it beside the
+  partition's routed checks.
+* The power-on bench run (``test=power_on``) uses the ports alone, so it
+  sees the fault only where the spurious access changes a register; it
+  passed on 1.0's RTL for every random start tried. The project's power-on
+  check, which watches the bridge's ``access_valid``, is the test that fails
+  on 1.0.
+* The review's notes N2 and N6 have no test (*Design review*), and the
+  bounds of N4 and N5 are not approached in simulation, where the
+  synchronizers never miss an edge.
+* The clock latency table reads the shift clocks through OpenROAD, which
+  passes no rising edge through a clock gate with its test enable held at 1,
+  so the registers behind clock gates are counted with ``scan_en`` left free.
+* Release 1.0's open items below stand for 1.1 too, except the reset check
+  with ``rst_n`` first, the three mutants that only the extra bench caught,
+  and the hand-off's missing chain files, latencies, port references and
+  bump currents, which 1.1 closes.
+
+
+Release 1.0
+===========
 
 Release 1.0 of the Lachlan-BEV pooling engine is the build of commit
 ``bc8eb71``. The release run (release-1) took a clean clone of that commit,
@@ -15,7 +132,7 @@ configuration. The run record is
 
 
 What 1.0 contains
-=================
+-----------------
 
 * The RTL of the top level ``bev_pool`` and of the camera partition
   ``bev_partition``. RTL freeze is declared at ``c45ac5c``, and every RTL
@@ -39,7 +156,7 @@ What 1.0 contains
 
 
 Sign-off verdicts
-=================
+-----------------
 
 Both whole runs took the release bars (``--release``).
 
@@ -77,7 +194,7 @@ Throughput                               at most 196,608 lane        196,608    
 
 
 The project's own checks
-========================
+------------------------
 
 ``make signoff`` runs them after the two whole runs, on the same build.
 
@@ -111,7 +228,7 @@ Hand-off views of both levels         built and read back  every view, each corn
 
 
 Open items
-==========
+----------
 
 None of these is a sign-off item; each is listed with its figure.
 

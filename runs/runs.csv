@@ -99,3 +99,5 @@ bev_pool-release-1,whole sign-off (release bars),9.4,0.0,13.0,,0,12229.1
 bev_pool-eco1-1,ECO 1 on 1.0's final top,10.9,,12.0,,0,12230.7
 partition-signoff-full-7,whole sign-off,21.8,0.0,7.0,,0,7890.0
 bev_pool_eco1-signoff-1,whole sign-off,9.4,0.0,13.0,,0,12230.7
+partition-release-1.1,whole sign-off (release bars),21.8,0.0,7.0,,0,7890.0
+bev_pool_eco1-release-1.1,whole sign-off (release bars; record failed),9.4,0.0,13.0,,0,12230.7
