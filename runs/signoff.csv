@@ -49,4 +49,5 @@ bev_pool_eco1,period_ns,0.7407
 bev_pool_eco1,power_mw,544.549
 bev_pool_eco1,setup_slack_ns,0.009418
 bev_pool_eco1,synth_cells,34575
+bev_pool_eco1,timed_endpoints,77332
 bev_pool_eco1,wire_length_um,1.64419e+06
