@@ -135,3 +135,47 @@ $(ECO1_FINAL)/touched.rpt: $(ECO1_FINAL)/$(POOL).def eco/touched.py
 
 .PHONY: final-eco1
 final-eco1: $(ECO1_FINAL)/$(POOL).def $(ECO1_FINAL)/touched.rpt
+
+# Trial: surplus hold buffers out of the flat timing's missing paths
+# Not part of release 1.1. Flat timing of the top after ECO 1 misses setup
+# at SS on m_rec_tready and scan_in[10] (signoff/pending). The buffers named
+# here are release 1.0's hold buffers on those paths: hold135685 on the
+# m_rec_tready branch to the worst port registers, with 24.9 ps hold in
+# func and 26.3 ps in shift through it at FF against a delay of 9.8 ps
+# there, and hold166196 on scan_in[10], with 168.6 ps func and 180.5 ps
+# shift hold through it at FF (flat timing of the ECO's development build).
+# `make eco1-flat-trial` builds the trial's database, parasitics and the
+# top's timing in build/bev_pool_eco1_trial, and `make flat-trial` reads
+# flat timing on it.
+ECO1_TRIAL_REMOVE := hold135685 hold166196
+ECO1_TRIAL_BUILD := build/$(ECO1)_trial
+ECO1_TRIAL_WORK := $(ECO1_TRIAL_BUILD)/orfs
+ECO1_TRIAL_RESULTS := $(ECO1_TRIAL_WORK)/results/asap7/$(POOL)/base
+ECO1_TRIAL_REPORTS := $(ECO1_TRIAL_WORK)/reports/asap7/$(POOL)/base
+ECO1_TRIAL_FINAL := $(ECO1_TRIAL_BUILD)/final
+ECO1_TRIAL_RUN_ORFS = $(subst $(abspath $(POOL_WORK)),$(abspath $(ECO1_TRIAL_WORK)),$(POOL_ECO_RUN)) \
+  SDC_FILE=$(abspath $(ECO1_FUNC_SDC))
+.PHONY: eco1-flat-trial flat-trial
+eco1-flat-trial: $(ECO1_FINAL)/$(POOL).def
+	rm -rf $(ECO1_TRIAL_BUILD)
+	mkdir -p $(ECO1_TRIAL_RESULTS) $(ECO1_TRIAL_REPORTS) $(ECO1_TRIAL_FINAL)
+	$(ECO1_TRIAL_RUN_ORFS) run RUN_SCRIPT=$(abspath eco/flat_trial.tcl) \
+	  TRIAL_START=$(abspath $(ECO1_RESULTS)/5_route.odb) TRIAL_REMOVE='$(ECO1_TRIAL_REMOVE)' \
+	  TRIAL_REPORT=$(abspath $(ECO1_TRIAL_FINAL)/removed.rpt) ECO_OUTPUT=5_route.odb \
+	  > $(ECO1_TRIAL_REPORTS)/5_4_trial.log 2>&1 || { tail -20 $(ECO1_TRIAL_REPORTS)/5_4_trial.log; exit 1; }
+	@cat $(ECO1_TRIAL_FINAL)/removed.rpt
+	@grep '^eco:' $(ECO1_TRIAL_REPORTS)/5_4_trial.log
+	$(ECO1_TRIAL_RUN_ORFS) do-finish
+	cp $(ECO1_TRIAL_RESULTS)/6_final.def $(ECO1_TRIAL_FINAL)/$(POOL).def
+	cp $(ECO1_TRIAL_RESULTS)/6_final.v $(ECO1_TRIAL_FINAL)/$(POOL).v
+	$(ECO1_TRIAL_RUN_ORFS) run RUN_SCRIPT=$(abspath $(POOL_FLOW)/parasitics.tcl) \
+	  POOL_FINAL_DIR=$(abspath $(ECO1_TRIAL_FINAL)) > $(ECO1_TRIAL_FINAL)/parasitics.log 2>&1 \
+	  || { tail -20 $(ECO1_TRIAL_FINAL)/parasitics.log; exit 1; }
+	$(ECO1_TRIAL_RUN_ORFS) run RUN_SCRIPT=$(abspath $(POOL_FLOW)/final_timing.tcl) \
+	  POOL_FINAL_DIR=$(abspath $(ECO1_TRIAL_FINAL)) POOL_FINAL_TIMING=$(abspath $(ECO1_TRIAL_FINAL)/timing.json) \
+	  > $(ECO1_TRIAL_FINAL)/timing.log 2>&1 || { tail -20 $(ECO1_TRIAL_FINAL)/timing.log; exit 1; }
+	@grep '^final timing:' $(ECO1_TRIAL_FINAL)/timing.log
+	python3 eco/touched.py $(POOL_FINAL)/$(POOL).def $(ECO1_TRIAL_FINAL)/$(POOL).def --out $(ECO1_TRIAL_FINAL)/touched.rpt
+
+flat-trial:
+	$(MAKE) --no-print-directory flat-timing CHECK_TOP_FINAL=$(ECO1_TRIAL_FINAL) FLAT_BUILD=build/flat_trial
