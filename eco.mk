@@ -78,9 +78,19 @@ synth-eco1: $(ECO1_NETLIST)
 # ECO stage
 # Starts from release 1.0's final database. eco/cones.py compares the
 # registers of the bridge in both synthesized netlists and writes the edits;
-# eco/eco1.tcl makes them, legalizes the new cells with every other cell
-# locked, and routes the changed nets incrementally.
+# eco/eco1.tcl makes them, takes out the two hold buffers named below,
+# legalizes the new cells with every other cell locked, and routes the
+# changed nets incrementally.
 ECO1_SCOPE := u_apb_bridge.
+# Two of release 1.0's hold buffers leave the paths that flat timing missed
+# at SS after the ECO's first build (-2.9 ps on m_rec_tready, -1.7 ps on
+# scan_in[10]): hold135685 on m_rec_tready's branch to the worst port
+# registers, with 24.9 ps hold in func and 26.3 ps in shift through it at FF
+# against its 9.8 ps delay there, and hold166196 on scan_in[10], with
+# 168.6 ps and 180.5 ps. A trial stage on that build (commit eca2337) took
+# them out: the top's timing read setup +14.8 ps and hold +7.9 ps, and flat
+# timing passed at SS and FF in both modes (func SS +1.0 ps).
+ECO1_REMOVE_BUFFERS := hold135685 hold166196
 ECO1_WORK := $(ECO1_BUILD)/orfs
 ECO1_RESULTS := $(ECO1_WORK)/results/asap7/$(POOL)/base
 ECO1_REPORTS := $(ECO1_WORK)/reports/asap7/$(POOL)/base
@@ -91,7 +101,7 @@ ECO1_EDIT_INPUTS := $(POOL_NETLIST) $(ECO1_NETLIST) eco/cones.py eco/eco1.tcl \
   $(POOL_FLOW)/eco_edits.tcl $(POOL_FLOW)/eco_route.tcl $(ECO1_FUNC_SDC) $(POOL_FUNC_SDC)
 
 $(ECO1_STAMPS)/edit: FORCE | $(POOL_FINAL)/$(POOL).def $(ECO1_NETLIST)
-	$(call content_stamp,$(POOL_STAMPS)/final $(ECO1_EDIT_INPUTS),$(POOL_LAYOUT_SETTINGS) $(ECO1_SCOPE))
+	$(call content_stamp,$(POOL_STAMPS)/final $(ECO1_EDIT_INPUTS),$(POOL_LAYOUT_SETTINGS) $(ECO1_SCOPE) $(ECO1_REMOVE_BUFFERS))
 
 $(ECO1_RESULTS)/5_route.odb: $(ECO1_STAMPS)/edit
 	rm -rf $(ECO1_WORK) $(ECO1_CONES)
@@ -101,7 +111,8 @@ $(ECO1_RESULTS)/5_route.odb: $(ECO1_STAMPS)/edit
 	  --tcl $(ECO1_CONES)/edits.tcl --report $(ECO1_CONES)/cones.rpt
 	$(ECO1_RUN_ORFS) run RUN_SCRIPT=$(abspath eco/eco1.tcl) \
 	  ECO1_START=$(abspath $(POOL_RESULTS)/6_final.odb) ECO1_EDITS=$(abspath $(ECO1_CONES)/edits.tcl) \
-	  ECO1_REPORT=$(abspath $(ECO1_CONES)/edits.rpt) ECO_OUTPUT=5_route.odb \
+	  ECO1_REPORT=$(abspath $(ECO1_CONES)/edits.rpt) ECO1_REMOVE_BUFFERS='$(ECO1_REMOVE_BUFFERS)' \
+	  ECO_OUTPUT=5_route.odb \
 	  > $(ECO1_REPORTS)/5_4_eco1.log 2>&1 || { tail -20 $(ECO1_REPORTS)/5_4_eco1.log; exit 1; }
 	@grep '^eco' $(ECO1_REPORTS)/5_4_eco1.log $(ECO1_CONES)/edits.rpt | tail -4
 
@@ -135,47 +146,3 @@ $(ECO1_FINAL)/touched.rpt: $(ECO1_FINAL)/$(POOL).def eco/touched.py
 
 .PHONY: final-eco1
 final-eco1: $(ECO1_FINAL)/$(POOL).def $(ECO1_FINAL)/touched.rpt
-
-# Trial: surplus hold buffers out of the flat timing's missing paths
-# Not part of release 1.1. Flat timing of the top after ECO 1 misses setup
-# at SS on m_rec_tready and scan_in[10] (signoff/pending). The buffers named
-# here are release 1.0's hold buffers on those paths: hold135685 on the
-# m_rec_tready branch to the worst port registers, with 24.9 ps hold in
-# func and 26.3 ps in shift through it at FF against a delay of 9.8 ps
-# there, and hold166196 on scan_in[10], with 168.6 ps func and 180.5 ps
-# shift hold through it at FF (flat timing of the ECO's development build).
-# `make eco1-flat-trial` builds the trial's database, parasitics and the
-# top's timing in build/bev_pool_eco1_trial, and `make flat-trial` reads
-# flat timing on it.
-ECO1_TRIAL_REMOVE := hold135685 hold166196
-ECO1_TRIAL_BUILD := build/$(ECO1)_trial
-ECO1_TRIAL_WORK := $(ECO1_TRIAL_BUILD)/orfs
-ECO1_TRIAL_RESULTS := $(ECO1_TRIAL_WORK)/results/asap7/$(POOL)/base
-ECO1_TRIAL_REPORTS := $(ECO1_TRIAL_WORK)/reports/asap7/$(POOL)/base
-ECO1_TRIAL_FINAL := $(ECO1_TRIAL_BUILD)/final
-ECO1_TRIAL_RUN_ORFS = $(subst $(abspath $(POOL_WORK)),$(abspath $(ECO1_TRIAL_WORK)),$(POOL_ECO_RUN)) \
-  SDC_FILE=$(abspath $(ECO1_FUNC_SDC))
-.PHONY: eco1-flat-trial flat-trial
-eco1-flat-trial: $(ECO1_FINAL)/$(POOL).def
-	rm -rf $(ECO1_TRIAL_BUILD)
-	mkdir -p $(ECO1_TRIAL_RESULTS) $(ECO1_TRIAL_REPORTS) $(ECO1_TRIAL_FINAL)
-	$(ECO1_TRIAL_RUN_ORFS) run RUN_SCRIPT=$(abspath eco/flat_trial.tcl) \
-	  TRIAL_START=$(abspath $(ECO1_RESULTS)/5_route.odb) TRIAL_REMOVE='$(ECO1_TRIAL_REMOVE)' \
-	  TRIAL_REPORT=$(abspath $(ECO1_TRIAL_FINAL)/removed.rpt) ECO_OUTPUT=5_route.odb \
-	  > $(ECO1_TRIAL_REPORTS)/5_4_trial.log 2>&1 || { tail -20 $(ECO1_TRIAL_REPORTS)/5_4_trial.log; exit 1; }
-	@cat $(ECO1_TRIAL_FINAL)/removed.rpt
-	@grep '^eco:' $(ECO1_TRIAL_REPORTS)/5_4_trial.log
-	$(ECO1_TRIAL_RUN_ORFS) do-finish
-	cp $(ECO1_TRIAL_RESULTS)/6_final.def $(ECO1_TRIAL_FINAL)/$(POOL).def
-	cp $(ECO1_TRIAL_RESULTS)/6_final.v $(ECO1_TRIAL_FINAL)/$(POOL).v
-	$(ECO1_TRIAL_RUN_ORFS) run RUN_SCRIPT=$(abspath $(POOL_FLOW)/parasitics.tcl) \
-	  POOL_FINAL_DIR=$(abspath $(ECO1_TRIAL_FINAL)) > $(ECO1_TRIAL_FINAL)/parasitics.log 2>&1 \
-	  || { tail -20 $(ECO1_TRIAL_FINAL)/parasitics.log; exit 1; }
-	$(ECO1_TRIAL_RUN_ORFS) run RUN_SCRIPT=$(abspath $(POOL_FLOW)/final_timing.tcl) \
-	  POOL_FINAL_DIR=$(abspath $(ECO1_TRIAL_FINAL)) POOL_FINAL_TIMING=$(abspath $(ECO1_TRIAL_FINAL)/timing.json) \
-	  > $(ECO1_TRIAL_FINAL)/timing.log 2>&1 || { tail -20 $(ECO1_TRIAL_FINAL)/timing.log; exit 1; }
-	@grep '^final timing:' $(ECO1_TRIAL_FINAL)/timing.log
-	python3 eco/touched.py $(POOL_FINAL)/$(POOL).def $(ECO1_TRIAL_FINAL)/$(POOL).def --out $(ECO1_TRIAL_FINAL)/touched.rpt
-
-flat-trial:
-	$(MAKE) --no-print-directory flat-timing CHECK_TOP_FINAL=$(ECO1_TRIAL_FINAL) FLAT_BUILD=build/flat_trial

@@ -267,6 +267,53 @@ foreach inst $created {
     error "eco1: [$inst getName] connects to no placed cell"
   }
 }
+# Surplus hold buffers on the paths that flat timing missed
+# Release 1.0's repair put hold buffers on m_rec_tready's branch to the
+# worst port registers and on scan_in[10]. With the ECO's clock sinks, flat
+# timing at SS missed setup on both by up to 2.9 ps, while their hold
+# through each named buffer at FF, in func and shift, exceeds its own delay
+# there by at least 15 ps (eco.mk gives the figures). Each named buffer goes,
+# and its loads move onto its input net.
+foreach name $::env(ECO1_REMOVE_BUFFERS) {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    error "eco1: no instance $name"
+  }
+  set master [$inst getMaster]
+  set input {}
+  set output {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial]} {
+      continue
+    }
+    if {[output_pin $iterm]} {
+      lappend output $net
+    } else {
+      lappend input $net
+    }
+  }
+  if {[$master isSequential] || [llength $input] != 1 || [llength $output] != 1
+      || [llength [[lindex $output 0] getBTerms]]} {
+    error "eco1: $name ([$master getName]) is not a buffer between two cells"
+  }
+  set input [lindex $input 0]
+  set output [lindex $output 0]
+  set loads {}
+  foreach iterm [$output getITerms] {
+    if {[$iterm getInst] ne $inst} {
+      lappend loads $iterm
+    }
+  }
+  odb::dbInst_destroy $inst
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $input
+  }
+  odb::dbNet_destroy $output
+  lappend removed "$name [$master getName]"
+  puts $report "removed hold buffer $name [$master getName]: [llength $loads] loads onto [$input getName]"
+}
 puts $report "cells added [llength $created], cells removed [llength $removed]"
 close $report
 

@@ -38,15 +38,21 @@ except = [
   "_52012_",
   "_52014_",
   "_52330_",
+  # release 1.0's hold buffers on m_rec_tready's branch and on scan_in[10], whose
+  # hold margin at FF exceeds their delay; flat timing missed setup at SS on both
+  "hold135685",
+  "hold166196",
 ]
-reason = "ECO 1 adds the bridge's copy of presetn and the logic of three registers beside the bridge, and sweeps the cells that fed those registers alone"
+reason = "ECO 1 adds the bridge's copy of presetn and the logic of three registers beside the bridge, sweeps the cells that fed those registers alone, and takes two surplus hold buffers off the port paths that flat timing missed"
 
 # Bounds on the ECO, from the patch
 # Synthesis of the patched bridge changes the next state of three registers
 # (access_valid, blocked, core_state[0]), whose new cones hold 17 cells, and
 # adds two registers. Their cones in release 1.0's netlist hold 14 cells, the
-# most that the sweep can remove. The other cells are locked, and the edits
-# touch 35 nets, so the router may move at most as many neighbours again.
+# most that the sweep can remove; the two hold buffers that the ECO takes off
+# flat timing's missing paths count against the same bound. The other cells
+# are locked, and the edits touch 35 nets, so the router may move at most as
+# many neighbours again.
 [[goal]]
 figure = "cells_added"
 max = 19
