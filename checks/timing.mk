@@ -114,3 +114,18 @@ edge-offsets:
 offsets: edge-offsets
 
 .DEFAULT_GOAL := $(timing_default_goal)
+
+# Slack through named cells
+# `make flat-through FLAT_THROUGH='cell ...' FLAT_THROUGH_CASES=func:FF`
+# prints the worst setup and hold slack through each cell's output in each
+# case, with the whole paths in build/flat/<top>/through_<case>.rpt.
+FLAT_THROUGH ?=
+FLAT_THROUGH_CASES ?= func:SS func:FF shift:FF
+
+.PHONY: flat-through
+flat-through: PNR_THREADS = $(FLAT_THREADS)
+flat-through:
+	@test -n "$(FLAT_THROUGH)" || { echo "FLAT_THROUGH names no cell"; exit 1; }
+	@mkdir -p $(FLAT_OUT)
+	@export FLAT_THROUGH='$(FLAT_THROUGH)'; \
+	  $(call flat_cases,THROUGH,checks/flat_through.tcl,through,$(FLAT_THROUGH_CASES))
