@@ -84,12 +84,14 @@ synth-eco1: $(ECO1_NETLIST)
 ECO1_SCOPE := u_apb_bridge.
 # Two of release 1.0's hold buffers leave the paths that flat timing missed
 # at SS after the ECO's first build (-2.9 ps on m_rec_tready, -1.7 ps on
-# scan_in[10]): hold135685 on m_rec_tready's branch to the worst port
-# registers, with 24.9 ps hold in func and 26.3 ps in shift through it at FF
-# against its 9.8 ps delay there, and hold166196 on scan_in[10], with
-# 168.6 ps and 180.5 ps. A trial stage on that build (commit eca2337) took
-# them out: the top's timing read setup +14.8 ps and hold +7.9 ps, and flat
-# timing passed at SS and FF in both modes (func SS +1.0 ps).
+# scan_in[10]). Flat timing through each (`make flat-through`, run
+# flat-through-1 on release 1.0's top; the ECO leaves those paths as they
+# are) reads at FF: hold135685, on m_rec_tready's branch to the worst port
+# registers, 25.0 ps hold in func and 26.4 ps in shift against its own
+# 9.8 ps; hold166196, on scan_in[10], 168.7 ps and 180.5 ps against 16.5 ps.
+# A trial stage that took them out of the first build (commit eca2337) read
+# the top's timing at setup +14.8 ps and hold +7.9 ps, and flat timing passed
+# at SS and FF in both modes.
 ECO1_REMOVE_BUFFERS := hold135685 hold166196
 ECO1_WORK := $(ECO1_BUILD)/orfs
 ECO1_RESULTS := $(ECO1_WORK)/results/asap7/$(POOL)/base

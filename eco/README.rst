@@ -32,9 +32,11 @@ File                        Contents
 ``cones.py``                Finds the registers whose next state the patch
                             changes, by value over their cones in both
                             synthesized netlists, and writes the edits
-``eco1.tcl``                Makes the edits on 1.0's final database, legalizes
-                            the new cells with every other cell locked, and
-                            routes the changed nets incrementally
+``eco1.tcl``                Makes the edits on 1.0's final database, takes two
+                            surplus hold buffers off the paths that flat timing
+                            missed, legalizes the new cells with every other
+                            cell locked, and routes the changed nets
+                            incrementally
 ==========================  =====================================================
 
 ``eco.mk`` holds the stages: ``eco-sources`` (the patched copy of ``rtl/``
@@ -64,3 +66,21 @@ after the port buffer, the new synchronizer missed shift hold by 83 ps at SS
 (``presetn`` arrives at the clock's mean and the register's leaf is late);
 at the end of the hold buffers that 1.0's repair put in front of the APB
 side's own synchronizer, it takes the same delay.
+
+Two hold buffers off flat timing's missing paths
+------------------------------------------------
+
+The first build of the ECO passed sign-off, but flat timing of the whole
+engine missed setup at SS by 2.9 ps on ``m_rec_tready`` and by 1.7 ps on
+``scan_in[10]``. Neither path passes through the bridge. Flat timing counts
+the port budgets from the register nearest the mean clock arrival over all
+of the engine's registers, and the ECO's two clock sinks moved that pick to
+a register whose late clock path leaves those paths less room. Both paths
+carry a hold buffer from release 1.0's hold repair whose hold margin at FF,
+in func and in shift, is larger than its own delay there. ``eco1.tcl``
+takes these two out (``ECO1_REMOVE_BUFFERS`` in ``eco.mk``, which gives the
+margins) and joins each buffer's load to its input net, and the router
+routes those nets with the ECO's others. The frozen table lists both cells
+with this reason, and they count against the goal on removed cells.
+``runs/bev_pool-eco1-2.rst`` records the trial that chose them and the
+result.

@@ -5,7 +5,9 @@ ECO 1 carries the APB bridge's power-on fix (``eco/rtl.patch``) into release
 1.0's final top database. This record is of the development build, which
 started from release 1.0's databases as release-1 left them, and of the
 sign-off runs on it. The release run of 1.1 repeats it from an empty build
-(``runs/release-1.1.rst``).
+(``runs/release-1.1.rst``). ECO 1 has since taken two of release 1.0's hold
+buffers off the paths that flat timing missed on this build
+(``runs/bev_pool-eco1-2.rst``).
 
 Synthesis of the patched top took 16 s and gave 34,581 cells against 1.0's
 34,574. The netlist differs well beyond the bridge, since synthesis reorders
