@@ -73,3 +73,19 @@ power-on: $(if $(filter $(ECO1_SRC)/%,$(POWER_ON_RTL)),$(ECO1_SRC)/applied.txt)
 
 power-on-frozen:
 	@$(MAKE) --no-print-directory power-on POWER_ON_RTL=rtl
+
+# Fault run
+# ECO 1's patched RTL with the core side's copy of presetn held high, as
+# sign-off's surviving mutant 20 of the top leaves it: the check must fail.
+POWER_ON_FAULT_PATCH := tests/faults/preset_copy_stuck.patch
+POWER_ON_FAULT_RTL := build/power_on_fault/rtl
+
+.PHONY: power-on-fault
+power-on-fault: $(ECO1_SRC)/applied.txt
+	rm -rf $(POWER_ON_FAULT_RTL)
+	mkdir -p $(dir $(POWER_ON_FAULT_RTL))
+	cp -r $(ECO1_SRC)/rtl $(POWER_ON_FAULT_RTL)
+	patch --batch --quiet -p1 -d $(POWER_ON_FAULT_RTL) < $(POWER_ON_FAULT_PATCH)
+	@if $(MAKE) --no-print-directory power-on POWER_ON_RTL=$(POWER_ON_FAULT_RTL); then \
+	  echo "POWER ON FAULT FAIL: the check passed with the copy of presetn held high"; exit 1; \
+	else echo "POWER ON FAULT PASS: the check fails with the copy of presetn held high"; fi
