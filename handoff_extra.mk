@@ -112,7 +112,8 @@ handoff: handoff-extra
 
 # Seen to fail
 # The top's func currents held against the power of its shift run must fail
-# the 1% match.
+# the 1% match, and the shift run's report with another digest for its
+# layout must fail as a run of another layout.
 SUPPLY_FAULT_WORK ?= $(CHECKS_BUILD)/supply_currents_fault
 
 .PHONY: supply-currents-fault
@@ -127,3 +128,15 @@ supply-currents-fault:
 	  cat $(SUPPLY_FAULT_WORK)/currents.log; echo "supply currents passed another run's power"; exit 1; \
 	else grep -E '^(FAIL|CURRENTS)' $(SUPPLY_FAULT_WORK)/currents.log; \
 	  echo "supply currents fail on another run's power, as they must"; fi
+	mkdir -p $(SUPPLY_FAULT_WORK)/other
+	ln -s $(abspath $(SIGNOFF_RUNS)/$(SUPPLY_POOL_SHIFT_RUN)/ir) $(SUPPLY_FAULT_WORK)/other/ir
+	python3 -c 'import json, sys; report = json.load(open(sys.argv[1])); \
+	  report["inputs"] = {name: ("0" * 64 if name.endswith(".def") else digest) for name, digest in report["inputs"].items()}; \
+	  json.dump(report, open(sys.argv[2], "w"))' \
+	  $(SIGNOFF_RUNS)/$(SUPPLY_POOL_SHIFT_RUN)/report.json $(SUPPLY_FAULT_WORK)/other/report.json
+	@if $(SUPPLY_CURRENTS) $(SUPPLY_POOL_OPTIONS) --mode shift --run $(SUPPLY_FAULT_WORK)/other \
+	  --config signoff/$(SUPPLY_POOL_SHIFT_RUN).toml --out $(SUPPLY_FAULT_WORK)/other_table.txt \
+	  > $(SUPPLY_FAULT_WORK)/other.log 2>&1; then \
+	  cat $(SUPPLY_FAULT_WORK)/other.log; echo "supply currents passed a run of another layout"; exit 1; \
+	else grep -E '^(FAIL|CURRENTS)' $(SUPPLY_FAULT_WORK)/other.log; \
+	  echo "supply currents fail on a run of another layout, as they must"; fi

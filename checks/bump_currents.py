@@ -5,6 +5,7 @@ import argparse
 import hashlib
 import json
 import math
+import re
 import subprocess
 import sys
 import tomllib
@@ -125,6 +126,36 @@ def run_figures(run):
         raise CurrentError(f"{path}: no power figure")
     layouts = {name: digest for name, digest in report.get("inputs", {}).items() if name.endswith(".def")}
     return figures, layouts
+
+
+def config_entry(path, section, key, seen=()):
+    """An entry of a sign-off configuration or of the files that it includes, the file's own first."""
+    if path in seen:
+        raise CurrentError(f"{path} includes itself")
+    with open(path, "rb") as source:
+        config = tomllib.load(source)
+    value = config.get(section, {}).get(key)
+    if value is not None:
+        return value
+    included = config.get("include", [])
+    for name in [included] if isinstance(included, str) else included:
+        value = config_entry(name, section, key, seen + (path,))
+        if value is not None:
+            return value
+    return None
+
+
+def config_layout(path):
+    """The layout that a configuration signs off: its files.def, with its [vars] put in."""
+    layout = config_entry(path, "files", "def")
+    if layout is None:
+        raise CurrentError(f"no files.def in {path} or the files that it includes")
+    for name in re.findall(r"\$(\w+)", layout):
+        value = config_entry(path, "vars", name)
+        if value is None:
+            raise CurrentError(f"{path}: files.def names ${name}, which no [vars] gives")
+        layout = layout.replace(f"${name}", value)
+    return layout
 
 
 def config_sources(path, net, seen=()):
@@ -259,7 +290,14 @@ def main():
 
     figures, layouts = run_figures(arguments.run)
     layout_figures, layout_layouts = run_figures(arguments.layout_run or arguments.run)
-    if layouts != layout_layouts:
+    # With a configuration, both runs must have read its layout with the same
+    # content; a whole run of the top after the ECO also reads release 1.0's
+    # final DEF as its frozen reference, which the IR runs do not.
+    if arguments.config:
+        layout = config_layout(arguments.config)
+        if layout not in layouts or layouts[layout] != layout_layouts.get(layout):
+            raise CurrentError(f"{arguments.run} and {arguments.layout_run} read different layouts ({layout})")
+    elif layouts != layout_layouts:
         raise CurrentError(f"{arguments.run} and {arguments.layout_run} read different layouts")
     power_mw = figures["power_mw"]
     expected_ma = power_mw / arguments.supply_v
