@@ -6,7 +6,7 @@ empty ``build/`` and ran ``make signoff SIGNOFF_WHOLE_FLAGS=--release``, then
 ``make handoff``, the memory BIST fault run and ``make reports``. The whole
 sign-off runs are named partition-release-1.1 and bev_pool_eco1-release-1.1.
 
-The run did not finish. ``make signoff`` rebuilt release 1.0's levels and
+The run did not finish; release-1.1-3 repeated it (``runs/release-1.1-3.rst``). ``make signoff`` rebuilt release 1.0's levels and
 ECO 1, and the partition's whole run passed, but the top's failed its record
 check, so ``make signoff`` stopped before the shift power and IR runs and
 the project's checks. ``make handoff`` then failed for want of the shift
