@@ -15,18 +15,17 @@ team that places the block.
 
 Every measured figure below names the run that made it. The runs are
 recorded in ``runs/``, and the open items stand in ``signoff/pending``. The
-engine is **signed off** at both levels in release 1.0 (runs
-partition-release-1 and bev_pool-release-1, under the release bars, from a
-clean clone of commit ``bc8eb71``), and the views come from the signed-off
-databases. The release run rebuilt the top's layout of bev_pool-final-30. The
-project's own checks pass on it (run release-1; see Known limits).
-
-Release 1.1 changes the APB bridge by an ECO on that top (*BEV pooling
-engine releases*), and its release run is not finished: the partition
-passed (run partition-release-1.1) and the top after the ECO failed only its
-record check (run bev_pool_eco1-release-1.1). Unless a figure names a run of
-1.1, it is release 1.0's. The resets, port budgets, scan chain files and
-hand-off sections below already describe 1.1.
+engine is **signed off** at both levels in release 1.1 (runs
+partition-release-1.1-3 and bev_pool_eco1-release-1.1-3, under the release
+bars, from a clean clone of commit ``aa369b6``), and in release 1.0 before it
+(runs partition-release-1 and bev_pool-release-1, commit ``bc8eb71``).
+Release 1.1 changes the APB bridge by an ECO on 1.0's final top, which also
+takes two hold buffers off two port paths (*BEV pooling engine releases*);
+the partition, the outline, the pins, the clock tree and every other cell
+are 1.0's. The views come from release-1.1-3's databases, and the project's
+own checks pass on them in the same run (run release-1.1-3; see Known
+limits). A figure that names a run of release 1.0 was not measured again
+for 1.1, or measured the same.
 
 
 Outline and layers
@@ -129,15 +128,41 @@ Workload, func   544.5       778 mA   13.0 mA       bev_pool-release-1
 Shift            274.3       392 mA   6.5 mA        release-1
 ===============  ==========  =======  ============  =========================
 
-Each partition draws 88.1 mW in the workload (run partition-release-1)
-and 44.2 mW in shift (run release-1). The per-bump figures are
-averages. The solver's current in each bump is not reported by any of our
-scripts, so the spread between bumps is a gap.
+Each partition draws 88.1 mW in the workload (run partition-release-1.1-3)
+and 44.2 mW in shift (run release-1.1-3).
+
+``make handoff`` writes the current of every bump into the top's hand-off
+folder (``bev_pool_bump_currents_func.txt`` and
+``bev_pool_bump_currents_shift.txt``), and of every supply pin into the
+partition's (``bev_partition_pin_currents_func.txt`` and
+``bev_partition_pin_currents_shift.txt``), from the IR results of the sign-off
+runs that ``make signoff`` leaves in ``build/signoff/``. The current of a bump
+is the sum, over the feed points under its pad, of the current that enters the
+grid there (VDD) or leaves it (VSS). The bumps of each net must add up to the
+run's power at 0.7 V within 1%, and a feed point that meets no node of the
+grid fails the table. A bump is named rRcC by its row R from the south and its
+column C from the west, so r0c0 is the south-west VDD bump at (48.52, 24.53) um.
+
+==============  ===  =========  ========  ========  ======================  =============
+Case            Net  Mean (mA)  Max (mA)  Min (mA)  Worst bump (um)         Run
+==============  ===  =========  ========  ========  ======================  =============
+Workload, func  VDD  12.97      66.9      0.41      r6c12 (648.52, 324.53)  release-1.1-3
+Workload, func  VSS  12.97      71.2      0.43      r2c7 (398.52, 124.53)   release-1.1-3
+Shift           VDD  6.53       33.6      0.21      r6c12 (648.52, 324.53)  release-1.1-3
+Shift           VSS  6.53       35.7      0.22      r2c7 (398.52, 124.53)   release-1.1-3
+==============  ===  =========  ========  ========  ======================  =============
+
+The spread is wide: the busiest bump carries about five times the mean and the
+least about 3% of it. Each net's bumps
+add up to 777.93 mA in func and 391.89 mA in shift. A partition's 30 pins of a
+net carry 125.92 mA in func (4.20 mA on average, at most 5.25 mA at
+``VSS_10``) and 63.14 mA in shift (at most 2.66 mA at ``VSS_11``).
 
 The drop limit of 3% at the peak is 2.4% at the workload's power, shared as
 1.6% for the top and 0.8% for a partition. The partition reads 0.43% (run
-partition-release-1) and the top 1.26% VDD and 1.31% VSS (run
-bev_pool-release-1), and 0.63% and 0.66% in shift (run release-1).
+partition-release-1.1-3) and the top 1.26% VDD and 1.31% VSS (run
+bev_pool_eco1-release-1.1-3), and 0.63% and 0.66% in shift (run
+release-1.1-3).
 
 
 Clocks
@@ -158,19 +183,31 @@ later than its ``clk`` pin by the insertion delay below, so the SoC's tree must
 reach the pin early by that amount to line the engine's registers up with its
 neighbours'. The top does the same for each partition's ``clk`` pin.
 
-==============================  ========  ========  ========  ==========================
-Mean arrival at the registers   SS (ps)   TT (ps)   FF (ps)   Run
-==============================  ========  ========  ========  ==========================
-``clk`` at the top              503.3     385.8     320.2     bev_pool-release-1
-``pclk`` at the top             502.7     366.2     294.4     bev_pool-release-1
-``tck`` at the top              129.6     96.5      77.8      bev_pool-release-1
-``shift_clk0`` at the top       509.2     388.0     320.6     bev_pool-release-1
-``clk`` inside a partition      240.0     180.1     146.0     the partition's timing views
-==============================  ========  ========  ========  ==========================
+==================================  ========  ========  ========  =============
+Mean arrival at the registers       SS (ps)   TT (ps)   FF (ps)   Run
+==================================  ========  ========  ========  =============
+``clk`` at the top                  503.3     385.9     320.2     release-1.1-3
+``pclk`` at the top                 502.8     366.3     294.5     release-1.1-3
+``tck`` at the top                  129.6     96.5      77.8      release-1.1-3
+``shift_clk0`` at the top           509.6     388.3     320.8     release-1.1-3
+``shift_clk0`` at ``u_part0/clk``   280.0     221.7     191.8     release-1.1-3
+``shift_clk0`` at ``u_part3/clk``   266.1     223.0     200.7     release-1.1-3
+``shift_clk1`` at ``u_part1/clk``   272.5     200.5     162.2     release-1.1-3
+``shift_clk1`` at ``u_part4/clk``   253.8     197.5     167.1     release-1.1-3
+``shift_clk2`` at ``u_part2/clk``   277.2     219.1     189.3     release-1.1-3
+``shift_clk2`` at ``u_part5/clk``   275.4     225.8     200.0     release-1.1-3
+``clk`` inside a partition          262.6     193.7     154.8     release-1.1-3
+==================================  ========  ========  ========  =============
 
-The top has no registers of its own on ``shift_clk1`` and ``shift_clk2``,
-whose registers all lie in the partitions, so these two latencies are read
-only from the flat edge-offset check and are not listed here (a gap).
+The hand-off's ``bev_pool_clock_latency.txt`` and
+``bev_partition_clock_latency.txt`` hold these with the earliest and latest
+arrival, and each partition's ``clk`` pin in func too. The top has no
+registers of its own on ``shift_clk1`` and ``shift_clk2``, whose registers all
+lie in the partitions, so those two clocks are given at the partitions'
+``clk`` pins; a partition's registers stand the partition's own latency behind
+its pin (the last row, from its final layout with the sign-off constraints;
+its timing views give 240.0, 180.1 and 146.0 ps). The tables read the shift
+clocks with ``scan_en`` left free, so that the clock gates pass both edges.
 
 Every clock has 25 ps setup and 8 ps hold uncertainty and 5% OCV. The
 sign-off command times setup and hold at SS, TT and FF, and the
@@ -393,34 +430,37 @@ drop map of the top, the shift edge offsets and the BIST runs.
 Known limits
 ============
 
-Both levels pass sign-off under the release bars (runs partition-release-1
-and bev_pool-release-1): the top's setup at SS keeps +9.4 ps and its hold
-+13.0 ps in func and shift. The project's own checks pass on the same
-layout in the same run (release-1): flat timing of the whole engine in func
-and shift at SS and FF, and the shift edge offsets at SS, TT and FF. Two of
-their figures matter to the chip team:
+Both levels pass sign-off under the release bars (runs
+partition-release-1.1-3 and bev_pool_eco1-release-1.1-3): the top's setup
+at SS keeps +13.3 ps and its hold +8.5 ps in func and +9.0 ps in shift. The
+project's own checks pass on the same layout in the same run
+(release-1.1-3): flat timing of the whole engine in func and shift at SS and
+FF, and the shift edge offsets at SS, TT and FF. Three of their figures
+matter to the chip team:
 
-=================================  ==========================================  =========================
+=================================  ==========================================  =============
 Item                               Figure                                      Run
-=================================  ==========================================  =========================
-Flat func setup at SS              +1.5 ps, ``m_rec_tready`` to the record     release-1
-                                   port's registers; +2.8 ps, ``scan_in[10]``
-                                   into ``u_part5``
-Shift arrival spread, SS           171.4 ps against the plan's 0.2 ns          release-1
-=================================  ==========================================  =========================
+=================================  ==========================================  =============
+Flat func setup at SS              +5.4 ps, ``m_rec_tready`` to the record     release-1.1-3
+                                   port's registers
+Flat shift hold at FF              +2.2 ps, ``u_rec_merge.port_beat[243]`` to  release-1.1-3
+                                   ``m_rec_tdata[225]``
+Shift arrival spread, SS           171.8 ps against the plan's 0.2 ns          release-1.1-3
+=================================  ==========================================  =============
 
 Port budgets count from the register nearest the mean clock arrival. Flat,
 that register may be a partition's, which shares only the root of the tree
-with the port stage, so the record port reads less slack flat than in the
-top's own timing; the chip's own flat timing should check the record port's
-budgets. The shift pulses keep at least 1,245.6 ps between groups at SS.
-The static drop meets the top's share with 0.29 points to spare.
+with the port stage, and the pick falls among candidates within 1e-5 ps of
+the mean, so the record port's flat figures move by several picoseconds
+between layouts that differ in a few nets (``runs/bev_pool-eco1-2.rst``).
+The chip's own flat timing should check the record port's budgets. The
+shift pulses keep at least 1,245.2 ps between groups at SS. The static drop
+meets the top's share with 0.29 points to spare.
 
-Two further limits are not in sign-off. The four-state reset check leaves
-``pready`` and ``pslverr`` unknown on the netlists when ``rst_n`` is released
-before ``presetn``: the bridge's core side leaves reset while its request
-synchronizer still holds unknown samples of the APB side. In real values
-this is a race that could start one spurious core access at power-on, so
-``presetn`` should be released first; the check lists the run as a miss. The
-macros have a typical timing model and planning power figures, so every
-figure through a macro is an estimate.
+In release 1.0 the four-state reset check left ``pready`` and ``pslverr``
+unknown on the netlists when ``rst_n`` was released before ``presetn``, a
+race that could start one spurious core access at power-on. Release 1.1's
+bridge closes it, the resets may be released in either order (section
+Resets), and the check passes in both orders on 1.1's netlists (run
+release-1.1-3). The macros have a typical timing model and planning power
+figures, so every figure through a macro is an estimate.

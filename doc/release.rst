@@ -7,10 +7,16 @@ Release 1.1
 
 Release 1.1 of the Lachlan-BEV pooling engine is release 1.0's engine with
 one functional change, made as an ECO on 1.0's final top, and a hand-off that
-the chip team can use as delivered. It is **not yet released**: its release
-run (release-1.1, on a clean clone of commit ``159adaf``) signed off the
-partition, and the top after the ECO failed one check, record, as below. The
-run record is ``runs/release-1.1.rst``.
+the chip team can use as delivered. Release 1.1 is the build of commit
+``aa369b6``. Its release run (release-1.1-3) took a clean clone of that
+commit, rebuilt 1.0's levels and the ECO from an empty ``build/`` and ran
+``make signoff SIGNOFF_WHOLE_FLAGS=--release``: both levels give SIGNOFF PASS
+under the release bars, and the project's checks pass on the ECO's database.
+The run record is ``runs/release-1.1-3.rst``; two earlier attempts are
+recorded there and in ``runs/release-1.1.rst``. The commits after
+``aa369b6`` change no RTL, constraint, flow script or sign-off configuration
+of what was signed off; what they add is listed under *After the release
+run* below.
 
 The fault
 ---------
@@ -40,68 +46,94 @@ rebuilds 1.0's databases. ``eco/rtl.patch`` and ``eco/tb.patch`` are applied
 to a copy, the patched top is synthesized with 1.0's settings, and the ECO
 stage starts from 1.0's final routed top: the cones of the three bridge
 registers whose next state changes (17 cells) and the two new registers go
-in beside the bridge, 3 cells that fed only the old logic are swept, every
-other cell stays locked, and 49 nets are routed again. The partition is
+in beside the bridge, 3 cells that fed only the old logic are swept, two of
+1.0's hold buffers come off the two port paths that flat timing missed after
+the ECO's first build, every other cell stays locked, and the changed nets
+are routed again. The partition is
 unchanged and keeps its 1.0 views. ``signoff/bev_pool_eco1.toml`` signs the
 top off after the ECO with the same locked limits, a ``[frozen]`` table
 against 1.0's final layout and goals on the ECO's size; its bench runs the
 new ``test=power_on`` and takes the BIST fault run into the main bench, as
-the partition's does. ``runs/bev_pool-eco1-1.rst`` is the ECO's run record.
+the partition's does. ``runs/bev_pool-eco1-1.rst`` and
+``runs/bev_pool-eco1-2.rst`` are the ECO's run records, the second of the
+flat timing repair.
 
-Verdicts of release-1.1
------------------------
+Verdicts of release-1.1-3
+-------------------------
 
-=================  ======================================================  =========================
+=================  ======================================================  ===========================
 Level              Verdict                                                 Run
-=================  ======================================================  =========================
-``bev_partition``  SIGNOFF PASS, 30 checks passed, 4 not applicable,       partition-release-1.1
+=================  ======================================================  ===========================
+``bev_partition``  SIGNOFF PASS, 30 checks passed, 4 not applicable,       partition-release-1.1-3
                    mutants 29 of 30 and 19 of 20 (mutant 94 caught)
-``bev_pool_eco1``  SIGNOFF FAIL, 31 checks passed, record failed,          bev_pool_eco1-release-1.1
-                   2 not applicable
-=================  ======================================================  =========================
+``bev_pool_eco1``  SIGNOFF PASS, 32 checks passed, 2 not applicable        bev_pool_eco1-release-1.1-3
+                   (antenna, rebuilt), frozen, goals and levels among
+                   the passes
+=================  ======================================================  ===========================
 
-The top's record check failed because ``runs/signoff.csv`` had no row for
-``timed_endpoints``: the run that recorded the ECO's figures
-(bev_pool_eco1-record-1) named only the checks whose figures it meant to
-record, and ``timed_endpoints`` comes from the constrained check. Every other
-check passed, among them frozen (no change to ports, pins, pin order, outline,
-clock tree or placement beyond the listed cells), goals (19 cells added, 3
-removed, 0 moved, 0 resized, 49 nets rerouted, against 19, 14, 0, 0 and 70),
-levels, slack (setup +9.4 ps at SS, hold +13.0 ps), IR (1.26% VDD, 1.31% VSS
-at 544.5 mW), and mutants (28 of 30 and 20 of 20, with the BIST fault run in
-the main bench). ``make signoff`` stopped at that failure, so the shift power
-and IR runs, the project's checks, ``make handoff`` and ``make reports`` did
-not run in release-1.1. The missing row has been recorded since
-(bev_pool_eco1-record-2), and the release run is to be repeated on a clean
-clone.
+==============================  ==========================  ====================================  ===========================
+Figure                          Limit                       Measured                              Run
+==============================  ==========================  ====================================  ===========================
+Top setup at SS                 no negative slack           +13.3 ps func, +599.7 ps shift        bev_pool_eco1-release-1.1-3
+Top hold                        no negative slack           +8.5 ps func, +9.0 ps shift, at FF    bev_pool_eco1-release-1.1-3
+Top static IR drop              at most 1.6%                1.26% VDD, 1.31% VSS at 544.5 mW      bev_pool_eco1-release-1.1-3
+Top IR drop in shift            at most 1.6%                0.63% VDD, 0.66% VSS at 274.3 mW      release-1.1-3
+Frozen check                    no change beyond the list   pass: 7 listed cells                  bev_pool_eco1-release-1.1-3
+Cells added / removed           at most 19 / 14             19 / 5                                bev_pool_eco1-release-1.1-3
+Cells moved / resized           0 / 0                       0 / 0                                 bev_pool_eco1-release-1.1-3
+Nets rerouted                   at most 70                  56                                    bev_pool_eco1-release-1.1-3
+Top mutants                     85% and 70%                 28 of 30, 20 of 20                    bev_pool_eco1-release-1.1-3
+Partition setup / hold          no negative slack           +21.8 ps func SS / +7.0 ps FF         partition-release-1.1-3
+Partition static IR drop        at most 0.8%                0.43% VDD, 0.40% VSS at 88.1 mW       partition-release-1.1-3
+Flat timing, func SS setup      no negative slack           +5.4 ps (``m_rec_tready``)            release-1.1-3
+Flat timing, FF hold            no negative slack           +6.0 ps func, +2.2 ps shift           release-1.1-3
+Shift edge offsets (derated)    at least 1.2 ns             1,245.2 ps SS                         release-1.1-3
+Shift arrival spread (derated)  at most 0.2 ns              171.8 / 148.6 / 137.9 ps SS/TT/FF     release-1.1-3
+Reset check on the netlists     passes, both orders         passes, 3 runs, no listed miss        release-1.1-3
+Power-on check                  passes; fails on 1.0        16 runs pass; 8 listed misses fail    release-1.1-3
+==============================  ==========================  ====================================  ===========================
 
-On the development build the same ECO passed the project's checks
-(``runs/bev_pool-eco1-1.rst``): the reset check in both orders on its
-netlists, scan shift, memory BIST, targets and the edge offsets, with flat
-timing listed.
+The scan shift (8 and 16 chains, read from the chain files), memory BIST on
+the final netlists, the targets check (SLVT 17.0% and 16.4%, channels
+9.99 um) and the floorplan check also passed, and each check was seen to fail
+on its bad input. ``make handoff`` built every view, stand-alone SDC, chain
+file and latency table, and failed at the top's shift bump currents, through
+a fault of the project's currents script (it compared the frozen reference
+DEF that only the whole run reads). Commit ``f84ee16`` fixed it, and
+``make handoff`` on the same clone then passed. The BIST fault run failed, as
+it must, and ``make reports`` wrote the excerpts in ``runs/reports/``.
+
+After the release run
+---------------------
+
+* ``f84ee16``: the supply currents fix above, with a second fault case.
+* ``9ee4660``: a bench case that catches the top's surviving mutant 20 (the
+  core side's copy of ``presetn`` stuck high, which undoes the fix). The
+  APB side raises a write's request 1.5 ns after ``presetn`` fell, and the
+  core side must drop it. The case fails with that fault, and a mutants run
+  on the development build (bev_pool_eco1-mutants-1, ``--only mutants``, no
+  sign-off) caught 29 of 30 and 20 of 20. The bench is a sign-off input, so
+  release-1.1-3 counted the bench without it (28 of 30).
+* ``make power-on-fault`` and ``make flat-through``, and the run records.
 
 Open items of 1.1
 -----------------
 
-* The release run, as above.
-* Flat timing of the top after the ECO reads -2.9 ps at SS on
-  ``m_rec_tready`` to ``u_rec_merge.port_beat[186]`` (run flat-timing-12),
-  where release 1.0 read +1.5 ps on the same path. The ECO did not touch
-  that path. The port budgets count from the register nearest the mean clock
-  arrival, the candidates lie within 1e-5 ps of each other, and the ECO's two
-  clock sinks moved the pick to a register that shares less clock path with
-  the capture register. A repair of the path lies outside the bridge, which
-  the ECO's goals exclude, so the row is listed in ``signoff/pending``. One
-  attempt was made (the ECO as built), against the three that a miss needs
-  before it stays listed for good.
-* CI took 33 minutes 6 seconds on a clean clone of ``159adaf`` and 45 minutes
-  21 seconds on one of ``9401533``, each beside the release run, which held
-  most of the machine. No idle measurement of 1.1's CI was made. ECO 1 adds
-  about 4 minutes to the layout's line, and ``9401533`` runs it beside the
-  partition's routed checks.
+* Top mutant 5 (``u_rec_merge.fifo_has_beat[5]`` stuck at 1) survives, as in
+  1.0; no test for it was written for 1.1.
+* The margins are thin in places: flat timing's shift hold at FF is +2.2 ps
+  (``port_beat[243]`` to ``m_rec_tdata[225]``), and flat port figures move by
+  several picoseconds between layouts that differ in a few nets, since the
+  SDC's reference register is picked among candidates within 1e-5 ps of the
+  mean clock arrival (``runs/bev_pool-eco1-2.rst``). The top's own hold is
+  +8.5 ps, down from +13.0 ps in 1.0, behind a removed hold buffer.
+* ECO 1 takes out two cells outside the bridge (``hold135685`` and
+  ``hold166196``), named in the frozen table with their reason and counted
+  against the goal on removed cells, whose bound comes from the bridge's
+  cones.
 * The power-on bench run (``test=power_on``) uses the ports alone, so it
-  sees the fault only where the spurious access changes a register; it
-  passed on 1.0's RTL for every random start tried. The project's power-on
+  sees a power-on request only where the spurious access changes a register;
+  it passed on 1.0's RTL for every random start tried. The project's power-on
   check, which watches the bridge's ``access_valid``, is the test that fails
   on 1.0.
 * The review's notes N2 and N6 have no test (*Design review*), and the
@@ -110,11 +142,11 @@ Open items of 1.1
 * The clock latency table reads the shift clocks through OpenROAD, which
   passes no rising edge through a clock gate with its test enable held at 1,
   so the registers behind clock gates are counted with ``scan_en`` left free.
+* CI: see ``runs/release-1.1-3.rst``, section CI, for the idle measurement.
 * Release 1.0's open items below stand for 1.1 too, except the reset check
   with ``rst_n`` first, the three mutants that only the extra bench caught,
   and the hand-off's missing chain files, latencies, port references and
   bump currents, which 1.1 closes.
-
 
 Release 1.0
 ===========
