@@ -142,7 +142,8 @@ Open items of 1.1
 * The clock latency table reads the shift clocks through OpenROAD, which
   passes no rising edge through a clock gate with its test enable held at 1,
   so the registers behind clock gates are counted with ``scan_en`` left free.
-* CI: see ``runs/release-1.1-3.rst``, section CI, for the idle measurement.
+* CI took 36 minutes 12 seconds on an idle clean clone of ``f84ee16``,
+  over the half hour that it aims at (``runs/release-1.1-3.rst``, section CI).
 * Release 1.0's open items below stand for 1.1 too, except the reset check
   with ``rst_n`` first, the three mutants that only the extra bench caught,
   and the hand-off's missing chain files, latencies, port references and

@@ -181,3 +181,28 @@ of another layout.
 release-1, ``make signoff`` runs the edge offsets without writing
 ``build/checks/edge_offsets.log``, so the offsets excerpt reads a copy of the
 ``make signoff`` log (``REPORTS_EDGE_LOG``).
+
+CI
+--
+
+``.ci/run`` passed on a clean clone of ``f84ee16`` with an empty ``HOME``
+and nothing else running, in 2,172 s (36 min 12 s), against the half hour
+that it aims at. Minutes by step, from the build folder's file times:
+
+=============================================  =======
+Step                                           Minutes
+=============================================  =======
+Partition to timing views                      2.4
+Top to global routing                          7.5
+Top detailed routing and routed ECO            14.9
+Top final extraction and timing                4.8
+ECO 1 to final timing                          2.9
+Checks of the routed levels, side by side      3.8
+=============================================  =======
+
+The top's routed ECO of release 1.0 is still the longest step, and ECO 1
+runs after it, since it starts from that ECO's database. ECO 1 adds about 3
+minutes to the line. The idle runs of 1.0's CI took 28.5 and 30.9 minutes,
+so 1.1's would be expected at 31.5 to 34; this one took 36.2, and the cause
+of the difference was not looked into. No minutes were found elsewhere, and
+CI's time stays over its aim as an open item.
