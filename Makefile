@@ -2,9 +2,10 @@
 # `make ci` is the test command; `make signoff` rebuilds every level and signs it off.
 
 # Checks on a finished build
-# With CHECKS_ON_BUILT=1 the checks drop their build prerequisites, so that
-# several of them can run side by side on one finished build without two
-# makes checking the same stage stamps at once.
+# With CHECKS_ON_BUILT=1 the checks, and ECO 1's stages, drop their
+# prerequisites on earlier stages, so that several of them can run side by
+# side on one finished build without two makes checking the same stage
+# stamps at once.
 CHECKS_ON_BUILT ?=
 on_build = $(if $(CHECKS_ON_BUILT),,$(1))
 
@@ -83,13 +84,13 @@ PARTITION_FINAL_REPORT := $(PARTITION_WORK)/logs/asap7/$(PARTITION)/base/6_repor
 # extraction (flow/bev_pool/final_timing.tcl), not from the flow's report.
 POOL_FINAL_REPORT = $(POOL_FINAL_TIMING)
 
-stage-slack: views-partition final-pool final-eco1
+stage-slack: $(call on_build,views-partition final-pool final-eco1)
 	bash checks/stage_slack.sh bev_partition routed $(PARTITION_FINAL_REPORT)
 	bash checks/stage_slack.sh bev_pool routed $(POOL_FINAL_REPORT)
 	bash checks/stage_slack.sh $(ECO1) routed $(ECO1_FINAL_TIMING)
 
 # Violations that the detailed router left, against the open items
-route-drc: views-partition final-pool final-eco1
+route-drc: $(call on_build,views-partition final-pool final-eco1)
 	bash checks/route_drc.sh bev_partition $(PARTITION_ORFS_REPORTS)/5_route_drc.rpt
 	bash checks/route_drc.sh bev_pool $(POOL_ORFS_REPORTS)/5_route_drc.rpt
 	bash checks/route_drc.sh $(ECO1) $(ECO1_REPORTS)/5_route_drc.rpt
@@ -120,35 +121,45 @@ reset-xprop-gates:
 	$(MAKE) --no-print-directory reset-xprop RESET_XPROP_DESIGN=gates
 
 # The source checks run beside the layout, which takes most of the time. The
-# layout's own steps stay in one make, one after another (-j1), since several
-# of them call make again on the same stage stamps. The checks of the placed
-# levels run beside the routing. ECO 1 then runs beside the checks of the
-# partition, which need nothing of the top, and the checks of the released
-# top follow side by side, all of them on the finished build
-# (CHECKS_ON_BUILT=1).
+# layout's own steps stay in one make each, one after another (-j1), since
+# several of them call make again on the same stage stamps. Beside the top's
+# tree, routing and ECO run the checks of the placed levels, ECO 1's
+# synthesis and the checks of the partition, at low priority. Release 1.0's
+# final parasitics and timing then run beside ECO 1's edit, and ECO 1's
+# parasitics and timing beside the checks of its netlists, with the timing
+# checks after them. A make that runs beside another one that builds takes
+# the build as it stands (CHECKS_ON_BUILT=1), so that no two makes check the
+# same stamps at once.
 ci-sources: model-check cases-check design-check mutants coverage power-on power-on-frozen
 
-CI_PLACED_CHECKS := floorplan-check early
-CI_PARTITION_CHECKS := equiv-partition equiv-fault scan-shift-partition
-CI_ROUTED_CHECKS := equiv-pool targets flat-checks scan-shift-pool bist-gates reset-xprop-gates
+CI_BESIDE_TOP := floorplan-check early $(ECO1_NETLIST) equiv-partition equiv-fault scan-shift-partition
+CI_NETLIST_CHECKS := equiv-pool scan-shift-pool bist-gates reset-xprop-gates
+CI_TIMING_CHECKS := targets flat-checks stage-slack route-drc
 
-.PHONY: ci-routed ci-placed-checks ci-eco ci-partition-checks
+.PHONY: ci-beside-top ci-top ci-final-pool ci-eco1-edit ci-netlist-checks ci-timing-checks
 ci-layout: place-partition place-pool
-	$(MAKE) --no-print-directory -j2 -k --output-sync=target ci-placed-checks ci-routed
-	$(MAKE) --no-print-directory -j6 -k --output-sync=target CHECKS_ON_BUILT=1 $(CI_ROUTED_CHECKS)
+	$(MAKE) --no-print-directory -j2 -k --output-sync=target ci-beside-top ci-top
+	$(MAKE) --no-print-directory -j2 -k --output-sync=target ci-final-pool ci-eco1-edit
+	$(MAKE) --no-print-directory -j2 -k --output-sync=target ci-netlist-checks ci-timing-checks
 
-ci-placed-checks:
-	$(MAKE) --no-print-directory -j1 CHECKS_ON_BUILT=1 $(CI_PLACED_CHECKS)
+ci-beside-top:
+	nice -n 10 $(MAKE) --no-print-directory -j1 -k CHECKS_ON_BUILT=1 $(CI_BESIDE_TOP)
 
-ci-routed:
-	$(MAKE) --no-print-directory -j1 views-partition final-pool
-	$(MAKE) --no-print-directory -j2 -k --output-sync=target ci-eco ci-partition-checks
+ci-top:
+	$(MAKE) --no-print-directory -j1 $(POOL_FINAL)/$(POOL).v
 
-ci-eco:
-	$(MAKE) --no-print-directory -j1 final-eco1 stage-slack route-drc
+ci-final-pool:
+	$(MAKE) --no-print-directory -j1 final-pool
 
-ci-partition-checks:
-	$(MAKE) --no-print-directory -j1 CHECKS_ON_BUILT=1 $(CI_PARTITION_CHECKS)
+ci-eco1-edit:
+	$(MAKE) --no-print-directory -j1 CHECKS_ON_BUILT=1 $(ECO1_FINAL)/$(POOL).v
+
+ci-netlist-checks:
+	$(MAKE) --no-print-directory -j4 -k --output-sync=target CHECKS_ON_BUILT=1 $(CI_NETLIST_CHECKS)
+
+ci-timing-checks:
+	$(MAKE) --no-print-directory -j1 CHECKS_ON_BUILT=1 final-eco1
+	$(MAKE) --no-print-directory -j4 -k --output-sync=target CHECKS_ON_BUILT=1 $(CI_TIMING_CHECKS)
 
 ci:
 	@mkdir -p $(CHECK_OUT)

@@ -63,7 +63,7 @@ ECO1_SYNTH := $(ECO1_BUILD)/synth
 ECO1_NETLIST := $(ECO1_SYNTH)/$(POOL).v
 ECO1_SYNTH_ENV = $(POOL_SYNTH_ENV) SYNTH_OUT=$(ECO1_SYNTH) SYNTH_RTL='$(ECO1_RTL)' SYNTH_SDC=$(ECO1_FUNC_SDC)
 
-$(ECO1_STAMPS)/synth: FORCE | $(ECO1_SRC)/applied.txt $(POOL_PARTITION_LEF)
+$(ECO1_STAMPS)/synth: FORCE | $(call on_build,$(ECO1_SRC)/applied.txt $(POOL_PARTITION_LEF))
 	$(call content_stamp,$(ECO1_RTL) $(ECO1_FUNC_SDC) $(POOL_FUNC_SDC) $(POOL_VIEWS) $(SYNTH_SCRIPT) tools/tools.mk,$(ECO1_SYNTH_ENV))
 
 $(ECO1_NETLIST): SYNTH_THREADS := $(POOL_THREADS)
@@ -102,7 +102,7 @@ ECO1_RUN_ORFS = $(subst $(abspath $(POOL_WORK)),$(abspath $(ECO1_WORK)),$(POOL_E
 ECO1_EDIT_INPUTS := $(POOL_NETLIST) $(ECO1_NETLIST) eco/cones.py eco/eco1.tcl \
   $(POOL_FLOW)/eco_edits.tcl $(POOL_FLOW)/eco_route.tcl $(ECO1_FUNC_SDC) $(POOL_FUNC_SDC)
 
-$(ECO1_STAMPS)/edit: FORCE | $(POOL_FINAL)/$(POOL).def $(ECO1_NETLIST)
+$(ECO1_STAMPS)/edit: FORCE | $(call on_build,$(POOL_FINAL)/$(POOL).v $(ECO1_NETLIST))
 	$(call content_stamp,$(POOL_STAMPS)/final $(ECO1_EDIT_INPUTS),$(POOL_LAYOUT_SETTINGS) $(ECO1_SCOPE) $(ECO1_REMOVE_BUFFERS))
 
 $(ECO1_RESULTS)/5_route.odb: $(ECO1_STAMPS)/edit
@@ -128,12 +128,14 @@ ECO1_FINAL_TIMING := $(ECO1_FINAL)/timing.json
 $(ECO1_STAMPS)/final: FORCE | $(ECO1_RESULTS)/5_route.odb
 	$(call content_stamp,$(ECO1_STAMPS)/edit $(PARTITION_FINAL)/$(PARTITION).gds $(POOL_FLOW)/parasitics.tcl $(POOL_FLOW)/final_timing.tcl $(POOL_EXTRACT_INPUTS),$(POOL_LAYOUT_SETTINGS) $(POOL_EXTRACT_RUN))
 
-$(ECO1_FINAL)/$(POOL).def: $(ECO1_STAMPS)/final
+# As for release 1.0, the netlist first and the DEF last
+$(ECO1_FINAL)/$(POOL).v: $(ECO1_STAMPS)/final
 	$(ECO1_RUN_ORFS) do-finish do-gds
 	@mkdir -p $(ECO1_FINAL)
-	cp $(ECO1_RESULTS)/6_final.def $(ECO1_FINAL)/$(POOL).def
 	cp $(ECO1_RESULTS)/6_final.v $(ECO1_FINAL)/$(POOL).v
 	cp $(ECO1_RESULTS)/6_final.gds $(ECO1_FINAL)/$(POOL).gds
+
+$(ECO1_FINAL)/$(POOL).def: $(ECO1_FINAL)/$(POOL).v
 	$(ECO1_RUN_ORFS) run RUN_SCRIPT=$(abspath $(POOL_FLOW)/parasitics.tcl) \
 	  POOL_FINAL_DIR=$(abspath $(ECO1_FINAL)) > $(ECO1_FINAL)/parasitics.log 2>&1 \
 	  || { tail -20 $(ECO1_FINAL)/parasitics.log; exit 1; }
@@ -141,9 +143,10 @@ $(ECO1_FINAL)/$(POOL).def: $(ECO1_STAMPS)/final
 	  POOL_FINAL_DIR=$(abspath $(ECO1_FINAL)) POOL_FINAL_TIMING=$(abspath $(ECO1_FINAL_TIMING)) \
 	  > $(ECO1_FINAL)/timing.log 2>&1 || { tail -20 $(ECO1_FINAL)/timing.log; exit 1; }
 	@grep '^final timing:' $(ECO1_FINAL)/timing.log
+	cp $(ECO1_RESULTS)/6_final.def $(ECO1_FINAL)/$(POOL).def
 
 # Cells and nets that the ECO changed, against release 1.0's final DEF
-$(ECO1_FINAL)/touched.rpt: $(ECO1_FINAL)/$(POOL).def eco/touched.py
+$(ECO1_FINAL)/touched.rpt: $(ECO1_FINAL)/$(POOL).def eco/touched.py | $(call on_build,$(POOL_FINAL)/$(POOL).def)
 	python3 eco/touched.py $(POOL_FINAL)/$(POOL).def $< --out $@
 
 .PHONY: final-eco1

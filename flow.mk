@@ -433,7 +433,9 @@ route-pool: $(POOL_RESULTS)/5_3_fillcell.odb
 # left one end 1.5 ps short that the third takes (run bev_pool-final-20).
 # The last round's database is the routed one that the final stage reads.
 # Setup and hold of the database before and after, in both modes at every
-# corner, go into one report.
+# corner, go into one report. Each database is extracted once: the func
+# timing extracts it, and the shift timing and the clock step read that SPEF,
+# the two side by side.
 # Hold margins. With the router's own extraction, this timing read hold up to
 # 13 ps better than sign-off at the APB bridge's registers and the chain
 # inputs (run bev_pool-signoff-full-3), and 11 ps better at the partitions'
@@ -508,13 +510,21 @@ POOL_ECO_SETTINGS = $(POOL_LAYOUT_SETTINGS) $(POOL_ECO_HOLD_MARGIN) $(POOL_ECO_C
 POOL_ECO_RUN = $(POOL_RUN_ORFS) CORNERS='$(POOL_ECO_CORNERS)' TYPICAL_LIB_FILES='$(POOL_TYPICAL_LIBS)' \
   POOL_EXTRACT_RUN='$(POOL_EXTRACT_RUN)'
 
-# Timing of one database in one mode: database, label, mode, SDC
+# Timing of one database in one mode: database, label, mode, SDC, and the
+# database's extraction if an earlier session made it
 define pool_eco_timing
 	$(POOL_ECO_RUN) run RUN_SCRIPT=$(abspath $(POOL_FLOW)/eco_timing.tcl) \
-	  ECO_DATABASE=$(1) ECO_LABEL=$(2) ECO_MODE=$(3) ECO_SDC=$(abspath $(4)) \
+	  ECO_DATABASE=$(1) ECO_LABEL=$(2) ECO_MODE=$(3) ECO_SDC=$(abspath $(4)) ECO_SPEF=$(5) \
+	  RUN_LOG_NAME_STEM=5_4_eco_$(2)_$(3) \
 	  ECO_REPORT=$(abspath $(POOL_ECO_TIMING)) > $(POOL_ORFS_REPORTS)/5_4_eco_$(2)_$(3).log 2>&1 \
 	  || { tail -20 $(POOL_ORFS_REPORTS)/5_4_eco_$(2)_$(3).log; exit 1; }
 endef
+
+# The routed database's extraction by the first timing session, which the
+# shift timing and the clock step read
+POOL_ORFS_OBJECTS := $(POOL_WORK)/objects/asap7/$(POOL)/base
+POOL_ECO_BEFORE_SPEF := $(abspath $(POOL_ORFS_OBJECTS))/5_3_fillcell.spef
+POOL_ECO_AFTER_SPEF := $(abspath $(POOL_ORFS_OBJECTS))/5_route.spef
 
 $(POOL_STAMPS)/eco: FORCE | $(POOL_RESULTS)/5_3_fillcell.odb
 	$(call content_stamp,$(POOL_ECO_INPUTS),$(POOL_ECO_SETTINGS))
@@ -523,11 +533,12 @@ $(POOL_RESULTS)/5_route.odb: $(POOL_STAMPS)/eco
 	@mkdir -p $(POOL_ORFS_REPORTS)
 	rm -f $(POOL_ECO_TIMING)
 	$(call pool_eco_timing,5_3_fillcell.odb,before,func,$(POOL_FUNC_SDC))
-	$(call pool_eco_timing,5_3_fillcell.odb,before,shift,$(POOL_SHIFT_SDC))
+	$(call pool_eco_timing,5_3_fillcell.odb,before,shift,$(POOL_SHIFT_SDC),$(POOL_ECO_BEFORE_SPEF)) & shift_timing=$$!; \
 	$(POOL_ECO_RUN) run RUN_SCRIPT=$(abspath $(POOL_FLOW)/eco_clock.tcl) \
-	  ECO_INPUT=5_3_fillcell.odb ECO_OUTPUT=5_4_clock.odb \
+	  ECO_INPUT=5_3_fillcell.odb ECO_OUTPUT=5_4_clock.odb ECO_SPEF=$(POOL_ECO_BEFORE_SPEF) \
 	  POOL_ECO_PARTITION_LAG=$(POOL_ECO_PARTITION_LAG) POOL_ECO_PIN_SLEW_LEAD=$(POOL_ECO_PIN_SLEW_LEAD) \
-	  > $(POOL_ORFS_REPORTS)/5_4_clock.log 2>&1 || { tail -20 $(POOL_ORFS_REPORTS)/5_4_clock.log; exit 1; }
+	  > $(POOL_ORFS_REPORTS)/5_4_clock.log 2>&1 || { tail -20 $(POOL_ORFS_REPORTS)/5_4_clock.log; wait $$shift_timing; exit 1; }; \
+	wait $$shift_timing
 	@grep '^eco:' $(POOL_ORFS_REPORTS)/5_4_clock.log
 	$(POOL_ECO_RUN) run RUN_SCRIPT=$(abspath $(POOL_FLOW)/eco_strip.tcl) \
 	  ECO_INPUT=5_4_clock.odb ECO_OUTPUT=5_4_eco_0.odb \
@@ -550,7 +561,7 @@ $(POOL_RESULTS)/5_route.odb: $(POOL_STAMPS)/eco
 	done
 	$(POOL_RUN_ORFS) do-5_route.sdc
 	$(call pool_eco_timing,5_route.odb,after,func,$(POOL_FUNC_SDC))
-	$(call pool_eco_timing,5_route.odb,after,shift,$(POOL_SHIFT_SDC))
+	$(call pool_eco_timing,5_route.odb,after,shift,$(POOL_SHIFT_SDC),$(POOL_ECO_AFTER_SPEF))
 	@cat $(POOL_ECO_TIMING)
 
 .PHONY: eco-pool
@@ -565,12 +576,16 @@ POOL_FINAL_TIMING := $(POOL_FINAL)/timing.json
 $(POOL_STAMPS)/final: FORCE | $(POOL_RESULTS)/5_route.odb
 	$(call content_stamp,$(POOL_STAMPS)/eco $(PARTITION_FINAL)/$(PARTITION).gds $(POOL_FLOW)/final_report.tcl $(POOL_FLOW)/parasitics.tcl $(POOL_FLOW)/final_timing.tcl $(POOL_EXTRACT_INPUTS),$(POOL_LAYOUT_SETTINGS) $(POOL_EXTRACT_RUN))
 
-$(POOL_FINAL)/$(POOL).def: $(POOL_STAMPS)/final
+# The netlist and GDS come first and the DEF last, after the parasitics and
+# timing, so that ECO 1 can start from the final database while they run
+# and a final DEF always has its parasitics beside it.
+$(POOL_FINAL)/$(POOL).v: $(POOL_STAMPS)/final
 	$(POOL_RUN_ORFS) do-finish do-gds
 	@mkdir -p $(POOL_FINAL)
-	cp $(POOL_RESULTS)/6_final.def $(POOL_FINAL)/$(POOL).def
 	cp $(POOL_RESULTS)/6_final.v $(POOL_FINAL)/$(POOL).v
 	cp $(POOL_RESULTS)/6_final.gds $(POOL_FINAL)/$(POOL).gds
+
+$(POOL_FINAL)/$(POOL).def: $(POOL_FINAL)/$(POOL).v
 	$(POOL_RUN_ORFS) run RUN_SCRIPT=$(abspath $(POOL_FLOW)/parasitics.tcl) POOL_EXTRACT_RUN='$(POOL_EXTRACT_RUN)' \
 	  POOL_FINAL_DIR=$(abspath $(POOL_FINAL)) > $(POOL_FINAL)/parasitics.log 2>&1 \
 	  || { tail -20 $(POOL_FINAL)/parasitics.log; exit 1; }
@@ -578,6 +593,7 @@ $(POOL_FINAL)/$(POOL).def: $(POOL_STAMPS)/final
 	  POOL_FINAL_DIR=$(abspath $(POOL_FINAL)) POOL_FINAL_TIMING=$(abspath $(POOL_FINAL_TIMING)) \
 	  > $(POOL_FINAL)/timing.log 2>&1 || { tail -20 $(POOL_FINAL)/timing.log; exit 1; }
 	@grep '^final timing:' $(POOL_FINAL)/timing.log
+	cp $(POOL_RESULTS)/6_final.def $(POOL_FINAL)/$(POOL).def
 
 .PHONY: final-pool
 final-pool: $(POOL_FINAL)/$(POOL).def

@@ -10,9 +10,10 @@
 # timing moved them that much later than sign-off, and the shift clock's
 # spread grew by the same amount.
 #
-# This step reads the routed database, extracts it as sign-off does, and
-# takes delay pairs out in front of each partition pin, or puts pairs in at
-# the root of the top's tree and after pclk's mux, until each partition's
+# This step reads the routed database and its extraction, made as sign-off
+# extracts it (ECO_SPEF), and takes delay pairs out in front of each
+# partition pin, or puts pairs in at the root of the top's tree and after
+# pclk's mux, until each partition's
 # registers stand POOL_ECO_PARTITION_LAG behind the top's and pclk's registers
 # with the top's, each to within half a pair. The partition's registers are
 # its pin's arrival plus its views' insertion delay, and POOL_ECO_PIN_SLEW_LEAD
