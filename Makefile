@@ -12,6 +12,7 @@ on_build = $(if $(CHECKS_ON_BUILT),,$(1))
 include flow.mk
 include eco.mk
 include tests/power_on.mk
+include tests/mutant_proofs/partition.mk
 include checks.mk
 include checks/targets.mk
 include checks/timing.mk
@@ -48,6 +49,12 @@ design-check: eco-sources
 
 mutants: eco-sources
 	$(SIGNOFF) run signoff/$(ECO1).toml --only mutants --out $(CHECK_OUT)/$(ECO1).mutants
+
+# Proofs that the mutants the bench leaves alive change no port, each also
+# run on a change that does and must fail there
+.PHONY: mutant-proofs mutant-proofs-fault
+mutant-proofs: mutant-proofs-partition
+mutant-proofs-fault: mutant-proofs-partition-fault
 
 
 # Floorplan and scan targets of each placed level
@@ -124,26 +131,32 @@ reset-xprop-gates:
 # layout's own steps stay in one make each, one after another (-j1), since
 # several of them call make again on the same stage stamps. Beside the top's
 # tree, routing and ECO run the checks of the placed levels, ECO 1's
-# synthesis and the checks of the partition, at low priority. Release 1.0's
-# final parasitics and timing then run beside ECO 1's edit, and ECO 1's
-# parasitics and timing beside the checks of its netlists, with the timing
-# checks after them. A make that runs beside another one that builds takes
-# the build as it stands (CHECKS_ON_BUILT=1), so that no two makes check the
-# same stamps at once.
+# synthesis, the checks of the partition and the mutant proofs, at low
+# priority. Release 1.0's
+# ECO timing report, GDS, parasitics and final timing then run beside ECO 1,
+# and ECO 1's parasitics and timing beside the checks of its netlists, with
+# the timing checks after them. A make that runs beside another one that
+# builds takes the build as it stands (CHECKS_ON_BUILT=1), so that no two
+# makes check the same stamps at once.
 ci-sources: model-check cases-check design-check mutants coverage power-on power-on-frozen
 
 CI_BESIDE_TOP := floorplan-check early $(ECO1_NETLIST) equiv-partition equiv-fault scan-shift-partition
 CI_NETLIST_CHECKS := equiv-pool scan-shift-pool bist-gates reset-xprop-gates
-CI_TIMING_CHECKS := targets flat-checks stage-slack route-drc
+CI_TIMING_CHECKS := targets flat-checks
 
-.PHONY: ci-beside-top ci-top ci-final-pool ci-eco1-edit ci-netlist-checks ci-timing-checks
+.PHONY: ci-beside-top ci-mutant-proofs ci-top ci-final-pool ci-eco1-edit ci-netlist-checks ci-timing-checks ci-last-checks
 ci-layout: place-partition place-pool
-	$(MAKE) --no-print-directory -j2 -k --output-sync=target ci-beside-top ci-top
-	$(MAKE) --no-print-directory -j2 -k --output-sync=target ci-final-pool ci-eco1-edit
-	$(MAKE) --no-print-directory -j2 -k --output-sync=target ci-netlist-checks ci-timing-checks
+	$(MAKE) --no-print-directory -j3 -k --output-sync=target ci-beside-top ci-top ci-mutant-proofs
+	$(MAKE) --no-print-directory -j4 -k --output-sync=target ci-final-pool ci-netlist-checks ci-timing-checks ci-last-checks
+
+ci-netlist-checks ci-timing-checks: ci-eco1-edit
+ci-last-checks: ci-final-pool ci-timing-checks
 
 ci-beside-top:
 	nice -n 10 $(MAKE) --no-print-directory -j1 -k CHECKS_ON_BUILT=1 $(CI_BESIDE_TOP)
+
+ci-mutant-proofs:
+	nice -n 10 $(MAKE) --no-print-directory -j1 -k mutant-proofs mutant-proofs-fault
 
 ci-top:
 	$(MAKE) --no-print-directory -j1 $(POOL_FINAL)/$(POOL).v
@@ -158,8 +171,11 @@ ci-netlist-checks:
 	$(MAKE) --no-print-directory -j4 -k --output-sync=target CHECKS_ON_BUILT=1 $(CI_NETLIST_CHECKS)
 
 ci-timing-checks:
-	$(MAKE) --no-print-directory -j1 CHECKS_ON_BUILT=1 final-eco1
+	$(MAKE) --no-print-directory -j1 CHECKS_ON_BUILT=1 $(ECO1_FINAL)/$(POOL).def
 	$(MAKE) --no-print-directory -j4 -k --output-sync=target CHECKS_ON_BUILT=1 $(CI_TIMING_CHECKS)
+
+ci-last-checks:
+	$(MAKE) --no-print-directory -j1 CHECKS_ON_BUILT=1 final-eco1 stage-slack route-drc
 
 ci:
 	@mkdir -p $(CHECK_OUT)

@@ -434,8 +434,8 @@ route-pool: $(POOL_RESULTS)/5_3_fillcell.odb
 # The last round's database is the routed one that the final stage reads.
 # Setup and hold of the database before and after, in both modes at every
 # corner, go into one report. Each database is extracted once: the func
-# timing extracts it, and the shift timing and the clock step read that SPEF,
-# the two side by side.
+# timing extracts it, and the shift timing reads that SPEF, as the clock step
+# does beside it before the ECO.
 # Hold margins. With the router's own extraction, this timing read hold up to
 # 13 ps better than sign-off at the APB bridge's registers and the chain
 # inputs (run bev_pool-signoff-full-3), and 11 ps better at the partitions'
@@ -516,7 +516,7 @@ define pool_eco_timing
 	$(POOL_ECO_RUN) run RUN_SCRIPT=$(abspath $(POOL_FLOW)/eco_timing.tcl) \
 	  ECO_DATABASE=$(1) ECO_LABEL=$(2) ECO_MODE=$(3) ECO_SDC=$(abspath $(4)) ECO_SPEF=$(5) \
 	  RUN_LOG_NAME_STEM=5_4_eco_$(2)_$(3) \
-	  ECO_REPORT=$(abspath $(POOL_ECO_TIMING)) > $(POOL_ORFS_REPORTS)/5_4_eco_$(2)_$(3).log 2>&1 \
+	  ECO_REPORT=$(abspath $(POOL_ORFS_REPORTS))/5_4_eco_timing_$(2).rpt > $(POOL_ORFS_REPORTS)/5_4_eco_$(2)_$(3).log 2>&1 \
 	  || { tail -20 $(POOL_ORFS_REPORTS)/5_4_eco_$(2)_$(3).log; exit 1; }
 endef
 
@@ -531,7 +531,7 @@ $(POOL_STAMPS)/eco: FORCE | $(POOL_RESULTS)/5_3_fillcell.odb
 
 $(POOL_RESULTS)/5_route.odb: $(POOL_STAMPS)/eco
 	@mkdir -p $(POOL_ORFS_REPORTS)
-	rm -f $(POOL_ECO_TIMING)
+	rm -f $(POOL_ORFS_REPORTS)/5_4_eco_timing_before.rpt
 	$(call pool_eco_timing,5_3_fillcell.odb,before,func,$(POOL_FUNC_SDC))
 	$(call pool_eco_timing,5_3_fillcell.odb,before,shift,$(POOL_SHIFT_SDC),$(POOL_ECO_BEFORE_SPEF)) & shift_timing=$$!; \
 	$(POOL_ECO_RUN) run RUN_SCRIPT=$(abspath $(POOL_FLOW)/eco_clock.tcl) \
@@ -560,12 +560,18 @@ $(POOL_RESULTS)/5_route.odb: $(POOL_STAMPS)/eco
 	  grep '^eco:' $(POOL_ORFS_REPORTS)/5_4_eco_$$round.log; \
 	done
 	$(POOL_RUN_ORFS) do-5_route.sdc
+
+# The timing after the ECO reads its routed database alone, so it can run
+# beside the final stage.
+$(POOL_ECO_TIMING): $(POOL_RESULTS)/5_route.odb
+	rm -f $(POOL_ORFS_REPORTS)/5_4_eco_timing_after.rpt
 	$(call pool_eco_timing,5_route.odb,after,func,$(POOL_FUNC_SDC))
 	$(call pool_eco_timing,5_route.odb,after,shift,$(POOL_SHIFT_SDC),$(POOL_ECO_AFTER_SPEF))
-	@cat $(POOL_ECO_TIMING)
+	cat $(POOL_ORFS_REPORTS)/5_4_eco_timing_before.rpt $(POOL_ORFS_REPORTS)/5_4_eco_timing_after.rpt > $@
+	@cat $@
 
 .PHONY: eco-pool
-eco-pool: $(POOL_RESULTS)/5_route.odb
+eco-pool: $(POOL_RESULTS)/5_route.odb $(POOL_ECO_TIMING)
 
 # Final database, DEF, netlist, GDS, parasitics and timing
 # KLayout merges the partition's GDS into the top's. The parasitics serve
@@ -576,16 +582,17 @@ POOL_FINAL_TIMING := $(POOL_FINAL)/timing.json
 $(POOL_STAMPS)/final: FORCE | $(POOL_RESULTS)/5_route.odb
 	$(call content_stamp,$(POOL_STAMPS)/eco $(PARTITION_FINAL)/$(PARTITION).gds $(POOL_FLOW)/final_report.tcl $(POOL_FLOW)/parasitics.tcl $(POOL_FLOW)/final_timing.tcl $(POOL_EXTRACT_INPUTS),$(POOL_LAYOUT_SETTINGS) $(POOL_EXTRACT_RUN))
 
-# The netlist and GDS come first and the DEF last, after the parasitics and
+# The netlist comes first and the DEF last, after the GDS, parasitics and
 # timing, so that ECO 1 can start from the final database while they run
-# and a final DEF always has its parasitics beside it.
+# and a final DEF always has its GDS and parasitics beside it.
 $(POOL_FINAL)/$(POOL).v: $(POOL_STAMPS)/final
-	$(POOL_RUN_ORFS) do-finish do-gds
+	$(POOL_RUN_ORFS) do-finish
 	@mkdir -p $(POOL_FINAL)
 	cp $(POOL_RESULTS)/6_final.v $(POOL_FINAL)/$(POOL).v
-	cp $(POOL_RESULTS)/6_final.gds $(POOL_FINAL)/$(POOL).gds
 
 $(POOL_FINAL)/$(POOL).def: $(POOL_FINAL)/$(POOL).v
+	$(POOL_RUN_ORFS) do-gds
+	cp $(POOL_RESULTS)/6_final.gds $(POOL_FINAL)/$(POOL).gds
 	$(POOL_RUN_ORFS) run RUN_SCRIPT=$(abspath $(POOL_FLOW)/parasitics.tcl) POOL_EXTRACT_RUN='$(POOL_EXTRACT_RUN)' \
 	  POOL_FINAL_DIR=$(abspath $(POOL_FINAL)) > $(POOL_FINAL)/parasitics.log 2>&1 \
 	  || { tail -20 $(POOL_FINAL)/parasitics.log; exit 1; }
@@ -596,7 +603,7 @@ $(POOL_FINAL)/$(POOL).def: $(POOL_FINAL)/$(POOL).v
 	cp $(POOL_RESULTS)/6_final.def $(POOL_FINAL)/$(POOL).def
 
 .PHONY: final-pool
-final-pool: $(POOL_FINAL)/$(POOL).def
+final-pool: $(POOL_FINAL)/$(POOL).def $(POOL_ECO_TIMING)
 
 # Shift clock offsets
 # The spread of shift clock arrival over every register of the three groups,
