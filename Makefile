@@ -13,6 +13,7 @@ include flow.mk
 include eco.mk
 include tests/power_on.mk
 include tests/mutant_proofs/partition.mk
+include tests/mutant_proofs/top.mk
 include checks.mk
 include checks/targets.mk
 include checks/timing.mk
@@ -53,8 +54,8 @@ mutants: eco-sources
 # Proofs that the mutants the bench leaves alive change no port, each also
 # run on a change that does and must fail there
 .PHONY: mutant-proofs mutant-proofs-fault
-mutant-proofs: mutant-proofs-partition
-mutant-proofs-fault: mutant-proofs-partition-fault
+mutant-proofs: mutant-proofs-partition mutant-proofs-top
+mutant-proofs-fault: mutant-proofs-partition-fault mutant-proofs-top-fault
 
 
 # Floorplan and scan targets of each placed level

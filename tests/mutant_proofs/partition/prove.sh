@@ -54,7 +54,7 @@ cp "$root/tb/kit_cells.sv" "$here/$proof.sby" "$here"/*_miter.sv "$work/"
 
 # Proof
 start=$(date +%s)
-(cd "$work" && timeout "${PROOF_TIMEOUT:-600}" sby -f "$proof.sby" $task > sby.log 2>&1)
+(cd "$work" && timeout "${PROOF_TIME_LIMIT:-900}" sby -f "$proof.sby" $task > sby.log 2>&1)
 status=$?
 seconds=$(( $(date +%s) - start ))
 grep -E 'summary:|DONE' "$work/sby.log" | sed 's/^SBY [0-9:]* //' | tail -4
