@@ -42,12 +42,12 @@ bev_pool_eco1,core_area_um2,312918
 bev_pool_eco1,die_area_um2,318067
 bev_pool_eco1,excepted_endpoints,279
 bev_pool_eco1,exceptions,27
-bev_pool_eco1,hold_slack_ns,0.013034
+bev_pool_eco1,hold_slack_ns,0.008485
 bev_pool_eco1,lane_cycles_per_column,196608
 bev_pool_eco1,max_delays_ns,10.7407
 bev_pool_eco1,period_ns,0.7407
 bev_pool_eco1,power_mw,544.549
-bev_pool_eco1,setup_slack_ns,0.009418
+bev_pool_eco1,setup_slack_ns,0.01334
 bev_pool_eco1,synth_cells,34575
 bev_pool_eco1,timed_endpoints,77332
 bev_pool_eco1,wire_length_um,1.64419e+06
