@@ -157,7 +157,7 @@ ci-beside-top:
 	nice -n 10 $(MAKE) --no-print-directory -j1 -k CHECKS_ON_BUILT=1 $(CI_BESIDE_TOP)
 
 ci-mutant-proofs:
-	nice -n 10 $(MAKE) --no-print-directory -j1 -k mutant-proofs mutant-proofs-fault
+	nice -n 10 $(MAKE) --no-print-directory -j2 -k --output-sync=target mutant-proofs mutant-proofs-fault
 
 ci-top:
 	$(MAKE) --no-print-directory -j1 $(POOL_FINAL)/$(POOL).v
