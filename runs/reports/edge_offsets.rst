@@ -1,7 +1,7 @@
 Shift clock edge offsets
 ========================
 
-Written by ``checks/report_excerpts.py`` from the edge-offset log ``build/checks/make_signoff.log`` of run release-1.1-3 at commit ``f84ee16``.
+Written by ``checks/report_excerpts.py`` from the edge-offset log ``build/checks/make_signoff.log`` of run release-1.2 at commit ``d0fc430``.
 
 Every edge of one stagger group against every edge of another, measured flat over all registers of the top and the six partitions, with 5% OCV (earliest arrival early, latest late). An offset is the smallest distance between the two edges' arrival windows over a 5 ns period and must be at least 1200 ps at every corner. The spread is the arrival window over all edges, against the plan's budget of 200 ps. Offsets in ps:
 

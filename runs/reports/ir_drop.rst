@@ -1,7 +1,7 @@
 Static IR drop
 ==============
 
-Written by ``checks/report_excerpts.py`` from the sign-off runs ``build/signoff/bev_partition``, ``build/signoff/bev_partition_shift``, ``build/signoff/bev_pool_eco1``, ``build/signoff/bev_pool_eco1_shift`` of run release-1.1-3 at commit ``f84ee16``.
+Written by ``checks/report_excerpts.py`` from the sign-off runs ``build/signoff/bev_partition``, ``build/signoff/bev_partition_shift``, ``build/signoff/bev_pool_eco1``, ``build/signoff/bev_pool_eco1_shift`` of run release-1.2 at commit ``d0fc430``.
 
 Worst static drop on each rail, from the solver's node voltages (``ir/NET.voltage.csv``), checked against its log and the sign-off item. A drop is counted from the supply for VDD and from 0 V for VSS, and the percentage is of the supply. The limits are the level's share of the specification's drop at the workload's power.
 

@@ -1,7 +1,7 @@
 Shift-mode hold by stagger group
 ================================
 
-Written by ``checks/report_excerpts.py`` from the sign-off runs ``build/signoff/bev_partition/timing/shift``, ``build/signoff/bev_pool_eco1/timing/shift`` of run release-1.1-3 at commit ``f84ee16``.
+Written by ``checks/report_excerpts.py`` from the sign-off runs ``build/signoff/bev_partition/timing/shift``, ``build/signoff/bev_pool_eco1/timing/shift`` of run release-1.2 at commit ``d0fc430``.
 
 Hold slack in shift mode at SS, TT and FF, with 5% OCV and 8 ps hold uncertainty, from the sign-off command's endpoint table (``sta.tsv``), checked against its path report (``hold.rpt``). Every hold endpoint counts once, with the startpoint of its worst path, so a crossing whose paths into an endpoint are all less critical than another crossing's does not show, and the endpoint counts can differ by corner (SS/TT/FF). At the top each partition is its timing view, so the paths inside a partition are in the partition's rows. Chain paths end at a scan input (an ``SI`` pin, a partition's ``scan_in`` pin or a ``scan_out`` port) or start at ``scan_in``. Other paths are the functional inputs of the flops and the clock-gate enables, which the sign-off command times in shift as well. At the top a partition pin takes its stagger group's clock, and at the partition every register is on ``shift_clk``.
 
