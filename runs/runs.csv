@@ -104,3 +104,7 @@ bev_pool_eco1-release-1.1,whole sign-off (release bars; record failed),9.4,0.0,1
 bev_pool-eco1-2,ECO 1 with two hold buffers off flat timing's missing paths,14.8,,7.9,,0,
 partition-release-1.1-3,whole sign-off (release bars),21.8,0.0,7.0,,0,7890.0
 bev_pool_eco1-release-1.1-3,whole sign-off (release bars),13.3,0.0,8.5,,0,12230.5
+partition-release-1.2,whole sign-off (release bars),21.8,0.0,7.0,,0,7890.0
+bev_pool_eco1-release-1.2,whole sign-off (release bars),13.3,0.0,8.5,,0,12230.5
+bev_pool_eco1-record-3,slack renewed into the record (--only slack --record),13.3,,8.5,,,
+bev_pool-release-1.2,whole sign-off of release 1.0's top (release bars),9.4,0.0,13.0,,0,12229.1
