@@ -2,6 +2,117 @@
 BEV pooling engine releases
 =======================================
 
+Release 1.2
+===========
+
+Release 1.2 is release 1.1's engine with a complete bench. Its RTL,
+constraints, layouts and hand-off are those of 1.1, and the bench now holds
+the case of ``9ee4660`` that catches the top's mutant 20. Every mutant that
+the bench leaves alive under the release bars is proved to change no port,
+so the next job can hold the bench fixed. CI is back under its half hour.
+
+Release 1.2 is the build of commit ``d0fc430``. Its release run (release-1.2)
+took a clean clone of that commit, rebuilt 1.0's levels and ECO 1 from an
+empty ``build/`` and ran ``make signoff SIGNOFF_WHOLE_FLAGS=--release``.
+Then, on the same clone, ``make signoff-release-1.0
+SIGNOFF_WHOLE_FLAGS=--release`` ran with ``make handoff``, the BIST fault run
+and ``make reports`` beside it. The run record is ``runs/release-1.2.rst``.
+The commits after ``d0fc430`` change no RTL, bench, constraint or sign-off
+configuration. They change how CI and the flow schedule their steps and
+where the ECO's sessions take their SPEF, and the layouts that they build
+are the same byte for byte apart from dates (``runs/ci-time-1.rst``). They
+also add the mutant proofs and the documents, and renew two figures of
+``runs/signoff.csv``.
+
+Verdicts of release-1.2
+-----------------------
+
+=================  ======================================================  =========================
+Level              Verdict                                                 Run
+=================  ======================================================  =========================
+``bev_partition``  SIGNOFF PASS, 30 checks passed, 4 not applicable,       partition-release-1.2
+                   mutants 29 of 30 and 19 of 20
+``bev_pool_eco1``  SIGNOFF PASS, 32 checks passed, 2 not applicable        bev_pool_eco1-release-1.2
+                   (antenna, rebuilt), mutants 29 of 30 and 20 of 20
+``bev_pool``       SIGNOFF PASS, 31 checks passed, 3 not applicable,       bev_pool-release-1.2
+(release 1.0)      figures as in release-1, mutants 27 of 30 and 20 of
+                   20 (survivors 4, 5 and 10, as in release-1)
+=================  ======================================================  =========================
+
+Every figure equals release-1.1-3's, as the layouts are the same:
+
+==============================  ==========================  ====================================  =========================
+Figure                          Limit                       Measured                              Run
+==============================  ==========================  ====================================  =========================
+Top setup at SS                 no negative slack           +13.3 ps func, +599.7 ps shift        bev_pool_eco1-release-1.2
+Top hold                        no negative slack           +8.5 ps func, +9.0 ps shift, at FF    bev_pool_eco1-release-1.2
+Top static IR drop              at most 1.6%                1.26% VDD, 1.31% VSS at 544.5 mW      bev_pool_eco1-release-1.2
+Top IR drop in shift            at most 1.6%                0.63% VDD, 0.66% VSS at 274.3 mW      release-1.2
+Frozen check and goals          as for 1.1                  19 added, 5 removed, 0 moved,         bev_pool_eco1-release-1.2
+                                                            0 resized, 56 nets rerouted
+Partition setup / hold          no negative slack           +21.8 ps func SS / +7.0 ps FF         partition-release-1.2
+Partition static IR drop        at most 0.8%                0.43% VDD, 0.40% VSS at 88.1 mW       partition-release-1.2
+Partition IR drop in shift      at most 0.8%                0.14% VDD, 0.13% VSS at 44.2 mW       release-1.2
+Flat timing, func               no negative slack           +5.4 ps SS setup, +6.0 ps FF hold     release-1.2
+Flat timing, shift              no negative slack           +599.7 ps SS setup, +2.2 ps FF hold   release-1.2
+Shift edge offsets (derated)    at least 1.2 ns             1,245.2 ps SS                         release-1.2
+Shift arrival spread (derated)  at most 0.2 ns              171.8 / 148.6 / 137.9 ps SS/TT/FF     release-1.2
+Reset check on the netlists     passes, both orders         passes, 3 runs, no listed miss        release-1.2
+Power-on check                  passes; fails on 1.0        16 runs pass; 8 listed misses fail    release-1.2
+==============================  ==========================  ====================================  =========================
+
+Surviving mutants
+-----------------
+
+The sign-off command draws the same mutants as for 1.1, since the RTL is the
+same. Under the release bars the bench leaves three alive, and each is
+proved to change no port of the module it lies in (run mutant-proofs-1,
+``runs/mutant-proofs-1.rst``). The top's mutant 20 is now caught.
+
+=========  ======================================  ===================================  ========================
+Level      Mutant                                  Proof                                Run
+=========  ======================================  ===================================  ========================
+Partition  11: group 1's lane clock gate opens     ``bev_mac_array`` with the ray       mutant-proofs-1
+           with ``enable | rst_n``                 writer, all ports equal
+Partition  108: ``bin_counter != 63`` taken as 0   ``bev_resampler``, all ports equal   mutant-proofs-1
+           in the logic of ``beat``
+Top        5: ``fifo_has_beat[5]`` stuck at 1      ``bev_rec_merge``, all ports equal   mutant-proofs-1
+                                                   in functional mode, behind senders
+                                                   whose rules the resampler is proved
+                                                   to keep
+=========  ======================================  ===================================  ========================
+
+``make mutant-proofs`` runs the proofs and ``make mutant-proofs-fault``
+their fault runs, which must fail. CI runs both.
+
+CI
+--
+
+CI passed in 25 min 10 s on an idle clean clone of ``301a872`` with an
+empty ``HOME``, against 36 min 12 s for ``f84ee16`` (``runs/ci-time-1.rst``).
+The top's routed ECO now extracts each of its databases once and leaves its
+last timing report to run beside the final stage, and ECO 1 and the checks of
+its netlists start from each top's final netlist, before its GDS and
+parasitics. Every layout, SPEF and GDS that CI builds is the same as the
+release run's, and no check was dropped or narrowed. CI also runs the mutant
+proofs and their fault runs.
+
+Open items of 1.2
+-----------------
+
+* Two links of mutant 5's proof are argued, not proved: the record pins run
+  straight from the resampler to the merge, and a partition and the merge
+  leave reset on the same edge. The proofs hold in functional mode only
+  (``scan_en`` and ``test_mode`` at 0), start from one power-up state for
+  both copies, and mutant 11's treats the lane multipliers as equal functions
+  of their operands. Mutant 5's fault run on the miter is an induction
+  counterexample, not a trace from reset.
+* CI's 25 min 10 s is one idle measurement. On a loaded machine CI takes
+  longer, and a mutant proof can reach its 900 s limit and fail.
+* 1.1's open items stand, except top mutant 5, which is now proved
+  equivalent, and CI's time. The flat margins stay thin (shift hold +2.2 ps
+  at FF) and the top's hold is +8.5 ps.
+
 Release 1.1
 ===========
 
