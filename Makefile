@@ -206,14 +206,18 @@ signoff: views-partition final-eco1
 	$(MAKE) supply-currents-fault
 
 # Release 1.0's top, as it was signed off, with the project's checks on it
+# The checks' netlist and chain file are named here, because this make
+# exports the ECO top's defaults and a sub-make would keep them.
+CHECK_RELEASE_1.0 := CHECK_TOP=$(POOL) CHECK_POOL_NETLIST=build/$(POOL)/final/$(POOL).v \
+  CHECK_POOL_CHAINS=build/$(POOL)/scan/$(POOL)_scan_chains.txt
 .PHONY: signoff-release-1.0
 signoff-release-1.0: views-partition final-pool
 	$(SIGNOFF) run signoff/bev_pool.toml $(SIGNOFF_WHOLE_FLAGS) --out build/signoff/bev_pool
 	$(SIGNOFF) run signoff/bev_pool_shift.toml --only power,ir --out build/signoff/bev_pool_shift
-	$(MAKE) CHECK_TOP=$(POOL) final-sims
-	$(MAKE) CHECK_TOP=$(POOL) flat-timing
-	$(MAKE) CHECK_TOP=$(POOL) edge-offsets
-	$(MAKE) CHECK_TOP=$(POOL) targets
+	$(MAKE) $(CHECK_RELEASE_1.0) final-sims
+	$(MAKE) $(CHECK_RELEASE_1.0) flat-timing
+	$(MAKE) $(CHECK_RELEASE_1.0) edge-offsets
+	$(MAKE) $(CHECK_RELEASE_1.0) targets
 
 # Synthesis of both levels, with their cell counts
 synth: synth-partition synth-pool
