@@ -107,6 +107,10 @@ Open items of 1.2
   both copies, and mutant 11's treats the lane multipliers as equal functions
   of their operands. Mutant 5's fault run on the miter is an induction
   counterexample, not a trace from reset.
+* ``make signoff-release-1.0`` failed its reset check in release-1.2,
+  because its simulations took ECO 1's netlist through an exported variable.
+  ``4153e7d`` fixes the target; its checks passed on 1.0's netlist when run
+  by hand, and the fixed target was not run again (``runs/release-1.2.rst``).
 * CI's 25 min 10 s is one idle measurement. On a loaded machine CI takes
   longer, and a mutant proof can reach its 900 s limit and fail.
 * 1.1's open items stand, except top mutant 5, which is now proved
