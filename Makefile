@@ -9,6 +9,18 @@
 CHECKS_ON_BUILT ?=
 on_build = $(if $(CHECKS_ON_BUILT),,$(1))
 
+# Speed grade
+# GRADE=1500 runs the same targets on the 1.5 GHz speed grade's sources,
+# settings and build folders (grade_1500.mk), and `make 1500-TARGET` is
+# short for it.
+GRADE ?=
+GRADE_SUFFIX :=
+ifeq ($(GRADE),1500)
+  include grade_1500.mk
+else ifneq ($(GRADE),)
+  $(error GRADE must be empty or 1500)
+endif
+
 include flow.mk
 include eco.mk
 include tests/power_on.mk
@@ -83,8 +95,10 @@ floorplan-check: $(call on_build,place-partition place-pool)
 
 # Constraints and taps of each placed level, before routing
 early: $(call on_build,place-partition place-pool)
-	$(SIGNOFF) run signoff/bev_partition.toml --early $(PARTITION_REPORTS)/3_place.def --out $(CHECK_OUT)/bev_partition.early
-	$(SIGNOFF) run signoff/bev_pool.toml --early $(POOL_REPORTS)/3_place.def --out $(CHECK_OUT)/bev_pool.early
+	$(SIGNOFF) run signoff/bev_partition$(GRADE_SUFFIX).toml --early $(PARTITION_REPORTS)/3_place.def \
+	  --out $(CHECK_OUT)/bev_partition$(GRADE_SUFFIX).early
+	$(SIGNOFF) run signoff/bev_pool$(GRADE_SUFFIX).toml --early $(POOL_REPORTS)/3_place.def \
+	  --out $(CHECK_OUT)/bev_pool$(GRADE_SUFFIX).early
 
 # Setup and hold against the open items, each level as routed
 PARTITION_FINAL_REPORT := $(PARTITION_WORK)/logs/asap7/$(PARTITION)/base/6_report.json
@@ -218,6 +232,10 @@ signoff-release-1.0: views-partition final-pool
 	$(MAKE) $(CHECK_RELEASE_1.0) flat-timing
 	$(MAKE) $(CHECK_RELEASE_1.0) edge-offsets
 	$(MAKE) $(CHECK_RELEASE_1.0) targets
+
+# Speed grade's targets
+1500-%: FORCE
+	$(MAKE) --no-print-directory GRADE=1500 $*
 
 # Synthesis of both levels, with their cell counts
 synth: synth-partition synth-pool

@@ -1,0 +1,1 @@
+../bev_partition/after_place.mk

@@ -1,0 +1,1 @@
+../bev_partition/clock_prepare.tcl

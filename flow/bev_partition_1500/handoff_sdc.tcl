@@ -1,0 +1,1 @@
+../bev_partition/handoff_sdc.tcl

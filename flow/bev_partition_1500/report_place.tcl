@@ -1,0 +1,1 @@
+../bev_partition/report_place.tcl

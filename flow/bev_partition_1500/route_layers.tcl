@@ -1,0 +1,1 @@
+../bev_partition/route_layers.tcl

@@ -1,0 +1,1 @@
+../bev_partition/scan_chain_file.tcl

@@ -1,0 +1,1 @@
+../bev_partition/shrink_picture.py

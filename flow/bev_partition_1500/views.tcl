@@ -1,0 +1,1 @@
+../bev_partition/views.tcl

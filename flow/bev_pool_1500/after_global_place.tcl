@@ -1,0 +1,1 @@
+../bev_pool/after_global_place.tcl

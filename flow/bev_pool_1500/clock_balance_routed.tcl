@@ -1,0 +1,1 @@
+../bev_pool/clock_balance_routed.tcl

@@ -1,0 +1,1 @@
+../bev_pool/clock_spine.tcl

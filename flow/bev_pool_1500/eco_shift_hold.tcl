@@ -1,0 +1,1 @@
+../bev_pool/eco_shift_hold.tcl

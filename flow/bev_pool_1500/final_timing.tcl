@@ -1,0 +1,1 @@
+../bev_pool/final_timing.tcl

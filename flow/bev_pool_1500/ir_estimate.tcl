@@ -1,0 +1,1 @@
+../bev_pool/ir_estimate.tcl

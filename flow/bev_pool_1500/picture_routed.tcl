@@ -1,0 +1,1 @@
+../bev_pool/picture_routed.tcl
