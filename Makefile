@@ -32,6 +32,7 @@ include checks/timing.mk
 include handoff.mk
 include reports.mk
 include handoff_extra.mk
+include release_inputs.mk
 
 SIGNOFF := signoff
 LEVELS := bev_partition bev_pool
