@@ -3,8 +3,10 @@ BEV pooling engine specification
 =================================
 
 The engine turns image columns from six surround cameras into bird's-eye-view
-(BEV) cell records. It is built in ASAP7 and runs at 1.35 GHz (740.7 ps) at the
-slow corner (SS, 0.63 V, 100 C). Each camera has its own partition
+(BEV) cell records. It is built in ASAP7. Release 1.x runs at 1.35 GHz
+(740.7 ps) at the slow corner (SS, 0.63 V, 100 C), and the sections up to
+Power describe it. Release 2.0 is its speed grade at 1.5 GHz, and section Speed
+grade at 1.5 GHz gives what changes. Each camera has its own partition
 (``bev_partition``, placed six times as ``u_part0`` to ``u_part5``, with
 ``u_partN`` serving camera N). The top level (``bev_pool``) distributes column
 records to the partitions, merges their cell records onto one output stream and
@@ -798,6 +800,691 @@ either side, and half of it crosses 12 um of M8 to the nearer one:
 so about 9 mV, 1.3% of 0.7 V, against the top's 1.6%. The floorplan estimate
 (``make -f flow.mk ir-estimate-pool``) reads 1.26% VDD and 1.31% VSS. Measured
 figures are in the run records.
+
+
+Speed grade at 1.5 GHz
+======================
+
+Release 2.0 is a faster speed grade of the same engine, 1.5 GHz (666.7 ps) at
+SS, 0.63 V, 100 C, and a drop-in part for the same SoC slot. The ports, pin
+edges and pin order, the outline ceilings (partition die at most
+42,700 um\ :sup:`2`, top at most 330,000 um\ :sup:`2`), the macros and
+LANES = 48 are those of release 1.2. The function is that of release 1.1
+(release 1.2 changed no RTL), with ECO 1's bridge fix written into the source
+of ``bev_apb_bridge``. Throughput in cycles is unchanged: a column takes 4,096
+cycles at 48 lanes (196,608 lane-cycles), which is 2.73 us instead of 3.03 us.
+
+The period is 74.0 ps shorter, and we meet it by pipelining and by moving
+logic, never by slowing a rate. A stage may add latency but never a bubble, so
+the workload run still measures 4,096 x 48. Only ``clk`` changes. The other
+clocks, modes, uncertainties, derates, stagger offsets and outside port
+budgets are those of 1.x, the partition still leaves 60% of the period
+(400 ps) outside its pins, and the bounds on the crossings between clocks and
+on ``rst_n`` shrink to 666.7 ps. Whatever this section does not change stands
+as specified above.
+
+Two trials ran release 1.2's RTL at 666.7 ps with ideal clocks at placement:
+partition_1500-trial-1 placed and routed the partition, and
+bev_pool_1500-trial-1 placed the top. Other path delays below are estimates
+from the cell delays in 1.2's reports at SS until the speed grade's own
+trials.
+
+Changes
+-------
+
+Each changed module stands whole in the speed grade's own RTL folder, and
+every other module is release 1.2's. Each module is defined exactly once in
+the speed grade's file lists, so that a changed module is never read from 1.2's
+folder. Flops are counted for one partition or for the top.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 17 25 9 10 39
+
+   * - Module
+     - Change
+     - Flops added
+     - Latency (``clk``)
+     - Seen at the ports
+   * - ``bev_mac_array``
+     - Split accumulator with a registered clear that loads the rounding
+       constant
+     - 48
+     - 0
+     - Nothing
+   * - ``bev_mac_array``, ``bev_ray_writer``
+     - Carry resolve into ``rw_data`` beside the lanes
+     - 0
+     - 0
+     - Nothing
+   * - ``bev_resampler``
+     - Sum register ``merge_sum`` between the merge adders and the
+       saturation
+     - 1,632
+     - 0
+     - Nothing
+   * - ``bev_sram_64x256``, ``bev_sram_128x64``
+     - Local copy of the BIST select, and the compare as a select of two
+       reductions
+     - 13
+     - 0
+     - Nothing
+   * - ``bev_rec_merge``
+     - Record port slice with ``m_rec_tready`` as the last multiplexer select
+     - 0
+     - 0
+     - Nothing: same cycles at the ``m_rec`` pins as 1.x
+   * - ``bev_rec_merge``
+     - Landing flops for ``rec_tvalid`` and ``rec_tlast`` in each FIFO
+     - 12
+     - +1 for a record's turn
+     - Partition: ``rec_tready`` keeps its rule. Engine: a record can leave
+       one cycle later
+   * - ``bev_col_dist``
+     - West clock gates enabled from registers
+     - 0
+     - 0
+     - Nothing
+   * - ``bev_reset_ctrl``
+     - Core reset held two cycles longer
+     - 2
+     - +2 at release
+     - Partition: ``rst_n`` low two cycles longer. Engine: ``s_col_tready``,
+       ``m_rec_tvalid``, ``s_col_free`` and APB service come back two cycles
+       later
+   * - ``bev_apb_bridge``
+     - ECO 1's fix in the source: a two-flop copy of ``presetn`` on ``clk``,
+       and no request taken while it is low
+     - 2
+     - 0
+     - As release 1.1
+   * - ``bev_mac_array``, only if taken at trial
+     - One more depth broadcast level, or a multiply stage
+     - listed when taken
+     - +1
+     - Partition and engine: a column's records leave one cycle later, and
+       ``col_free`` can rise one cycle later after a column
+
+As in 1.x, datapath registers that are loaded before they are read have no
+reset. The speed grade adds ``acc_carry`` (loaded by the clear of row 0, like
+the accumulator), ``merge_sum`` (loaded in g+2 of every bin before MERGE reads
+it), ``bist_select`` (one edge behind ``running``, which is reset) and
+``release_1`` and ``release_2`` (which can only lengthen a reset). The RTL's
+own list replaces this one once the RTL stands.
+
+Lane accumulate loop
+--------------------
+
+In 1.x each lane adds its product into a 24-bit accumulator in one cycle, and
+the first row of a slice selects the product alone, so the loop is a 24-bit
+carry chain behind the first-row select. At 740.7 ps it missed by 11.4 ps
+placed before high synthesis effort (partition-place-3), and at 666.7 ps it
+missed by 74.2 ps from ``load_copy`` through the adder to ``accumulator[23]``
+(partition_1500-trial-1). The speed grade keeps the loop to one cycle and
+halves its carry chain.
+
+The accumulator of each lane becomes a low half ``acc_low`` (12 bits), a high
+half ``acc_high`` (12 bits) and a carry ``acc_carry`` (1 bit), all on the lane
+clock. The carry out of the low half's add is registered, and the high half
+takes it in the next cycle. With ``product`` the lane's 16-bit signed product
+and ``clear`` the lane's first-row flag, each accumulate cycle does::
+
+   low_base   = clear ? 128 : acc_low
+   high_base  = clear ? 0   : acc_high
+   carry_base = clear ? 0   : acc_carry
+
+   {acc_carry, acc_low} <= low_base + product[11:0]                              (13 bits)
+   acc_high             <= high_base + sign_extend(product[15:12]) + carry_base  (12 bits)
+
+The lane's value is acc_high x 2\ :sup:`12` + acc_carry x 2\ :sup:`12` +
+acc_low, modulo 2\ :sup:`24`. Each add raises it by the product, so after row
+31 it is 128 more than release 1.x's sum. The 128 loaded by the clear is the
+rounding increment: (sum + 128) >>> 8 is bits 23 to 8 of the lane's value,
+which are {acc_high + acc_carry, acc_low[11:8]}. The value lies within
++-1,044,608 and never overflows 24 bits. In the example of Data formats, bin
+10 ends with acc_low = 96, acc_high = 1 and acc_carry = 1, and the ray value
+is {1 + 1, 0} = 32.
+
+``clear`` is 1.x's per-lane copy of the first-row flag (``load_copy``, renamed
+``clear_copy``, loaded from ``first_d3``), high in the cycle whose add takes
+row 0 of a slice. It now forces the feedback inputs to their constants through
+one AND gate a bit (an OR gate at bit 7 of the low half) in front of the
+adders, instead of selecting behind them. Each half is then a gate and a
+12-bit add, about 460 ps with the flop. A carry-save loop would be one full
+adder deep, but it would add 1,152 flops (about 420 um\ :sup:`2`), which the
+area budget cannot carry.
+
+Carry resolve
+-------------
+
+With the 128 loaded by the clear, rounding needs no adder of its own. The step
+after the accumulator is the carry resolve, a 12-bit increment of ``acc_high``
+by ``acc_carry`` with ``acc_low[11:8]`` passed through. The MAC array hands
+the ray writer these 17 bits a lane (in place of 1.x's 24), valid in the cycle
+in which ``acc_valid`` is high.
+
+In 1.x the rounding, a 17-bit increment, fed ``rw_data`` at the macros'
+write pins straight from the accumulator. It had +1.9 ps placed at 740.7 ps
+(partition-place-6) and missed by 89.1 ps at 666.7 ps
+(partition_1500-trial-1), in the increment's OR chain and the long wires
+behind it.
+
+The resolve is now the stage between the accumulator and the ray write
+register. ``rw_data`` loads {acc_high + acc_carry, acc_low[11:8]} of each lane
+at the edge that ends the ``acc_valid`` cycle, through a clock gate enabled by
+``acc_valid``, and each lane's 16 bits stand beside that lane in the lane band.
+The stage holds a 12-bit increment and no long wire, about 470 ps with the
+flop. The write data then cross up to about 200 um to macros m and m + 3 and
+the BIST multiplexer in the write cycle, about as far as 1.2's already ran
+(partition-grt-1). The ray write comes in the same cycle as in 1.x, and the
+slot rules are unchanged.
+
+Merge adders
+------------
+
+``run_word`` is ``bev_resampler``'s run register, six 256-bit registers with
+one clock gate each, loaded in MERGE. Release 1.x forms its next value in one
+cycle from the ray read register ``read_word`` of ``bev_ray_buffer``::
+
+   run_next = same_cell ? add_saturate(run_value, bin_value) : bin_value
+
+The path is a ripple of full adders with the saturation and the select merged
+into its last cells, behind a read register whose gated clock arrives after
+that of ``run_word``. It had +17.4 ps at 740.7 ps (partition-signoff-3), and
+the routed trial met it with only +8.3 ps at 666.7 ps
+(partition_1500-trial-1), which cannot also carry hold repair and the final
+clock tree. A register after the adders' input select would not cut it,
+since the select is part of the last adder cell, so the register goes between
+the adders and the saturation::
+
+   merge_sum[c] <= sign_extend_17(run_value[c]) + sign_extend_17(bin_value[c])
+   run_next[c]   = same_cell ? saturate(merge_sum[c]) : bin_value[c]
+   saturate(s)   = (s[16] != s[15]) ? {s[16], {15{~s[16]}}} : s[15:0]
+
+for each channel c. This is 1.x's add_saturate, split after the add.
+``merge_sum`` holds 96 x 17 = 1,632 flops in six groups of 272, each beside its
+channel group's adders under its ray buffer pair and loaded through a clock
+gate enabled by ``rd_valid``.
+
+The resampler's states, their order and its rate are unchanged. A bin's read
+is granted in cycle g, the second REQUEST cycle, ``read_word`` loads at the end
+of g+1, ``rd_valid`` is high in g+2, and MERGE is g+3. The adders now work in
+g+2 and the saturation and the select in g+3. Both adder inputs are stable in
+g+2, because ``read_word`` holds until the next grant, which comes only after
+MERGE, and ``run_word`` loads only in MERGE. ``same_cell`` is registered in
+both READ cycles and holds in MERGE. A bin still takes five cycles and a
+record seven, 768 cycles for a column of 64 bins and 64 records.
+
+The g+3 path (an XOR, the saturation and the select) is about 200 ps. The g+2
+path is the trial's path without them, and the trial shows whether
+``read_word``'s gated clock must be balanced to that of ``run_word``. If the
+g+2 path still misses, MERGE moves one cycle later and ``merge_sum`` loads at
+the end of g+3 under a two-cycle constraint, whose reason is that both
+operands hold from g+2 until MERGE. A bin then takes six cycles, 64 x 6 +
+64 x 7 = 832 cycles a column.
+
+Depth broadcast and multiply
+----------------------------
+
+The depth byte of a row is picked beside the column buffer's read register
+into ``depth_byte`` and copied to the six lane groups (``depth_copy``, on each
+group's lane clock). No path into either missed in partition_1500-trial-1, and
+the multiply into ``product`` met with +2.2 ps placed. Both are decided at the
+speed grade's trial, with the timing after the clock tree in view. One more
+depth level, or a stage in the multiplier, is added if a path into
+``depth_byte``, a ``depth_copy`` or ``product`` has less than 40 ps of slack
+with ideal clocks, which leaves room for the partition's OCV (about 24 ps) and
+the tree's skew. Neither is taken now, but the multiply's +2.2 ps is well
+under that margin, so a multiply stage is likely.
+
+The depth level is ``depth_middle``, two 8-bit copies between ``depth_byte``
+and the group copies. A multiply stage splits each multiplier before its
+final add. Either one delays the feature read request, the step tags that
+travel with the feature data (not ``issue_row``) and ``bank_release`` by a
+register, so the MAC pipeline grows by one cycle without a bubble. A column's
+records then leave one cycle later, ``col_free`` can rise one cycle later, and
+``busy`` of the MAC array covers the added stage so that DRAINED stays exact.
+The delayed registers are listed here when a stage is taken.
+
+Memory BIST paths
+-----------------
+
+partition_1500-trial-1 also missed two BIST paths:
+
+* The BIST select. ``bist_en`` (``running`` of ``bev_part_mbist``) selects the
+  BIST inputs of all 13 wrappers, about 3,200 multiplexer inputs, through a
+  tree of ten buffer levels (-56.2 ps at the ray buffer's ``wd_in``).
+* The compare. ``bist_expect`` meets all 3,136 read bits in XOR gates ahead of
+  each wrapper's 256-input OR (-33.3 ps at ``bist_fail``).
+
+Each wrapper (``bev_sram_64x256`` and ``bev_sram_128x64``) therefore registers
+``bist_en`` in a flop of its own, ``bist_select``, which drives its BIST
+multiplexers one cycle after ``running`` changes. The first BIST operation
+comes one cycle after ``running`` rises (``bist_ce`` is registered from
+``seq_active``) and the last three cycles before it falls, and a start
+requires every partition disabled and drained. Two rules follow, and
+verification checks both: a macro's functional chip enable is low in every
+cycle in which ``bist_select`` differs from ``running``, and ``bist_ce`` is
+high only while ``bist_select`` is high.
+
+The compare becomes::
+
+   mismatch = bist_expect ? ~(&rdata) : (|rdata)
+
+the same function as 1.x's, with both reductions of the read word independent
+of ``bist_expect``, which now drives one select a wrapper. Each branch sees
+faults of one polarity only (a bit stuck at 0 in the r1 reads, stuck at 1 in
+the r0 reads), so the BIST run on the final netlist is repeated with one fault
+of each kind. BIST still takes at least 1,920 cycles, 1.28 us. The other BIST
+broadcasts did not miss. If one misses at trial, each wrapper registers all of
+its BIST inputs, and ``bev_part_mbist`` delays the compare and its tags by one
+more cycle to match.
+
+Record port
+-----------
+
+1.x's slice beside the east pins (see Merge) loads its output register
+``port_beat`` (274 bits) through a multiplexer whose select is ``port_load``,
+formed from ``m_rec_tready`` by three gates (``port_take``, ``port_free``,
+``port_load``) and the reset term. That path was 1.2's worst at the top,
++13.3 ps in the top's sign-off (bev_pool_eco1-release-1.2) and +5.4 ps flat
+(release-1.2), and bev_pool_1500-trial-1 placed it at -414.4 ps.
+
+The speed grade keeps the slice's registers, its one cycle of latency and its
+one beat a cycle, and writes every next state that depends on
+``m_rec_tready`` as a 2:1 multiplexer whose select is ``m_rec_tready`` and
+whose two inputs come from registers alone. With::
+
+   offered       = port_skid_valid | port_in
+   next_beat     = port_skid_valid ? port_skid : stage_beat[2]
+   free_if_ready = ~port_valid | m_rec_tvalid      (output free if m_rec_tready is high)
+   free_if_low   = ~port_valid                      (output free if m_rec_tready is low)
+
+each of the 277 flops loads ``m_rec_tready ? next(free_if_ready) :
+next(free_if_low)``, where next(free) is 1.x's next state with ``port_free``
+replaced::
+
+   port_beat        <= ((free & offered) | ~rst_n) ? next_beat : port_beat
+   port_valid       <= rst_n & (free ? offered : 1)
+   port_skid_valid  <= rst_n & ~free & offered
+   m_rec_tvalid     <= port_enable & (free ? offered : 1)
+
+``free_if_ready`` relies on ``m_rec_tvalid`` implying ``port_valid``, which
+holds because ``port_enable`` falls before ``top_rst_n`` and rises after it.
+``port_in`` (``last_valid & ~port_skid_valid``), the skid register's gate and
+the registered ready towards the last merge stage are 1.x's. The pin thus
+drives an input buffer and a buffer tree to 277 select pins and nothing else,
+and every cycle at the ``m_rec`` pins is as in 1.x. A clock gate on the pin
+would cost its early clock, about 100 ps in the first layouts of 1.0
+(bev_pool-grt-7).
+
+The path is about 100 ps (input buffer, two tree levels, the multiplexer)
+against 127.1 ps in the top and 119.2 ps flat (see Timing budgets). About
+67 ps of what 1.2 lost here come from the slice hanging on the early, ungated
+part of the tree. If the top's trial misses ``m_rec_tready``, the slice's
+flops take a clock branch balanced to the top's mean register arrival, which
+gives that back. Their outputs then leave up to 67 ps later, which their
+191.7 ps still covers, and the branch counts in the shift spread and the edge
+offsets.
+
+Merge FIFOs
+-----------
+
+In 1.x, ``rec_tvalid`` and ``rec_tlast`` of a partition run from its pins
+through each FIFO's adders into ``count``, ``records`` and ``ready``, which
+from the upper row closed only with useful skew (bev_pool-closure-1). The
+speed grade lands both pins in flops first. For each partition n::
+
+   write_pointer <= write_pointer + rec_tvalid                   (rec_tvalid selects)
+   landed_valid  <= rec_tvalid                                   (reset to 0)
+   landed_last   <= rec_tvalid & rec_tlast                       (reset to 0)
+   entry e loads the pins' beat when write_pointer == e and count + landed_valid != 8
+   held          = count + landed_valid - fifo_pop
+   count         <= held
+   records       <= records + landed_last - (fifo_pop & head.last)
+   ready         <= rec_tvalid ? (held <= 4) : (held <= 5)
+
+   fifo_has_beat    = (count != 0) | landed_valid
+   fifo_has_record  = (records != 0) | (count + landed_valid == 8)
+   fifo_has_another = records > 1
+
+count + landed_valid is the number of beats held, exactly as 1.x's
+``count``. ``ready`` keeps 1.x's rule (at most five beats held after the edge,
+so three more always fit), so ``rec_tready`` at the partition pins is
+unchanged. ``rec_tvalid`` reaches only flop inputs and the selects of
+``write_pointer`` and ``ready``, and ``rec_tlast`` one AND gate. A record's
+TLAST counts in ``records`` one cycle after it is written, so a record can
+take its turn one cycle later, which costs no column time at 56% busy. A beat
+is still readable in the cycle after it is written, and a TLAST beat popped
+then adds and removes its count at the same edge, so ``records`` never goes
+below 0.
+
+bev_pool_1500-trial-1 also missed the FIFO read into the merge stage
+registers (-358.8 ps into ``main``, -338.3 ps into ``skid``). The speed
+grade's RTL changes that read too, and the change is specified here when the
+RTL lands.
+
+Column port
+-----------
+
+In 1.x every ``s_col_*`` input already lands in the west skid buffer's
+registers, and ``s_col_tready`` and ``s_col_free`` come straight from flops.
+But ``s_col_tvalid`` also reaches the enables of the two clock gates
+(``west_main_load`` and ``west_skid_load``, through ``west_accept``), whose
+clock comes early. The speed grade enables them from registers, with
+``s_col_tready`` in place of ``west_accept``::
+
+   main gate enable = west_main_free & (west_skid_valid | s_col_tready)
+   skid gate enable = s_col_tready & ~west_main_free
+
+The main register may then load a beat that did not move, and the skid
+register one that the main register took. Neither matters, because
+``s_col_tready`` is high only while the skid register is empty, and nothing
+reads the main or the skid register, the decoded TDEST included, unless its
+valid flag is set. ``west_main_valid`` and ``west_skid_valid`` are unchanged,
+and ``s_col_tvalid`` now reaches only the inputs of those two flops and of
+``s_col_tready``. Nothing changes at the pins.
+
+Partition boundary
+------------------
+
+The top keeps 400 ps (60%) on its side of every crossing and the partition
+266.7 ps, about 325 ps and 218 ps after uncertainty and OCV. Both levels count
+from register arrival as in 1.x, so the speed grade's flow keeps 1.2's routed
+ECO with its clock balance step and the same scripts. The step's target (each
+partition's registers 8 ps behind the top's) is restated here for the speed
+grade's insertion delays once its partition's timing views exist. The shift
+arrival spread and the edge offsets cover every register clocked in shift.
+
+* Every partition input is captured by a flop near its pin, and every output
+  comes straight from a flop, as in 1.x.
+* Every top register that drives a partition input stands in the strip under
+  that partition's column (``col_*``, the configuration pins, ``rst_n`` and
+  ``mbist_start``). ``col_tvalid`` still comes through a 3-bit compare and an
+  AND of registered terms.
+* Every partition output reaches its first top register through wire, buffers
+  and at most one gate or one multiplexer select, and that register stands
+  under the partition's column. ``free_local`` (``col_free``) and
+  ``ready_seen`` (``col_tready``) of ``bev_col_dist`` move there from the west
+  end, and ``free_seen`` stays at the west pins.
+* A further stage that the trial finds necessary on a crossing goes inside the
+  partition rather than in a channel. Before one is taken, its effect at each
+  partition pin (beats in flight, the cycle from which ``col_free`` can be
+  trusted, the FIFO threshold) and its latency are stated here and in *BEV
+  pooling engine interface*, with a row in the Changes table. On the record
+  port, for example, such a stage puts one more beat in flight after
+  ``rec_tready`` falls, and the merge FIFO then keeps ``rec_tready`` high only
+  while it holds at most four beats after the edge.
+* A top register that must stand in a channel gets its own group-0 clock
+  branch, delayed to the top's register latency, and counts in the shift
+  spread and the edge offsets. The only other clock there is the spine's
+  buffer for the upper partition pin, about 243 ps early, which would cost
+  that much setup and widen the shift spread to about 356 ps against 0.2 ns.
+
+Core reset
+----------
+
+``bev_reset_ctrl`` holds the core reset two ``clk`` cycles longer than its
+synchronizer's output, and asserts it as early as 1.x::
+
+   release_1    <= rst_sync_n                         (no reset)
+   release_2    <= release_1                          (no reset)
+   core_release  = rst_sync_n & release_1 & release_2
+   part_rst_n   <= {6{core_release}}
+   top_rst_n    <= part_rst_n[0]
+   port_enable  <= core_release & top_rst_n
+
+Assertion is unchanged, so ``s_col_tready`` and ``m_rec_tvalid`` still fall no
+later than the fifth edge at which ``rst_n`` is low. Release comes two cycles
+later at the partitions' ``rst_n`` pins, in the top's logic and at the stream
+ports. ``core_release`` is low whenever ``rst_sync_n`` is, so the power-on
+values of ``release_1`` and ``release_2`` can only lengthen a reset. They are
+ordinary flops, which the scan swap puts on the chains like every other core
+flop, so capture controls them. Only the synchronizers and the TAP stay off
+the chains.
+
+The minimum of ``rst_n`` stays 16 ``clk`` cycles (10.67 ns), which the
+locked bench uses. The core side needs at most 11 edges, as in 1.x, since the
+stretch does not delay assertion. The APB side is certain to sample the core
+reset only if it lasts longer than one ``pclk`` period (10 ns) after the cycle
+that the ``clk`` synchronizer can lose. Without the stretch that is
+(16 - 1) x 666.7 ps = 10.0 ns, with no margin, and with it (16 - 1 + 2) x
+666.7 ps = 11.33 ns, which leaves 1.33 ns (1.x left 1.1 ns). A slower
+``pclk`` needs ``rst_n`` held for one ``pclk`` period and at least 16 cycles.
+The minimums of ``presetn`` (4 ``pclk`` cycles) and ``trst_n`` (2 ``tck``
+cycles) are those of 1.x.
+
+After ``rst_n`` rises, the APB side answers with PSLVERR until it sees
+``blocked`` fall. We bound that from worst-case edge counts, with every
+two-flop synchronizer taking its third edge, at ``pclk`` 10 ns:
+
+* The bridge takes the core reset, and raises ``blocked``, by the sixth
+  ``clk`` edge after ``rst_n`` falls (4.0 ns).
+* ``blocked`` reaches the APB side by the third ``pclk`` edge after that, and
+  comes back by the third ``clk`` edge after that one.
+* ``blocked`` falls at the next ``clk`` edge, or at the eighth ``clk`` edge
+  after ``rst_n`` rises (5.33 ns, three edges in the synchronizer, two in the
+  stretch and two in the reset pipeline) if that is later.
+* The APB side's synchronizer takes the fall by the third ``pclk`` edge after
+  it. An access first sampled with PENABLE high at that edge or before is
+  answered with PSLVERR in the next ``pclk`` cycle.
+
+At the shortest reset (10.67 ns) the round trip governs. Its ``clk`` part takes
+at most four edges (2.67 ns), less than a ``pclk`` period, so the last edge
+with PSLVERR comes less than 4.0 + 6 x 10 - 10.67 = 53.3 ns after ``rst_n``
+rises, and that transfer ends within 63.3 ns (6.33 ``pclk`` cycles). A longer
+reset only brings the last edge closer to the rise, down to 5.33 + 30 =
+35.3 ns. An access first sampled with PENABLE high after the window is served.
+The window is wider than the 4.3 ``pclk`` cycles measured on 1.x (*Design
+review*, Review of the bridge's power-on fix, row N4), because a simulation
+takes every synchronizer at its second edge.
+
+Timing budgets
+--------------
+
+Each budget is what is left of the period after the delay outside, the 25 ps
+setup uncertainty and the OCV of the launch and capture clock paths that the
+two ends do not share, before the capture register's setup. At 5% on each side
+the OCV is about 50 ps at the top, whose registers sit about 500 ps down the
+tree, and about 24 ps in the partition (240.0 ps insertion, partition-ir-1).
+Flat timing across the hierarchy counts the port budgets from the register
+nearest the mean arrival over the whole engine, which can lie 117 ps from a
+port register (559.6 ps against 442.6 ps, bev_pool-eco1-2). Flat budgets of
+inputs therefore use 117 ps in place of the 50. Outputs gain from the same
+offset, since their early register launches sooner, so their rows give the
+level's figure.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 20 14 42
+
+   * - Path
+     - 1.2 at 740.7 ps
+     - Left at 666.7 ps
+     - Speed grade
+   * - ``s_col_*`` inputs (300 ps outside)
+     - 415.7 ps less OCV
+     - 291.7 ps, 224.7 flat
+     - Pin, buffer, decode or 2:1 multiplexer into the skid or main
+       register: about 100 ps
+   * - ``s_col_tready``, ``s_col_free`` (300 ps outside)
+     - 415.7 ps less OCV
+     - 291.7 ps
+     - Flop and output buffer: about 80 ps
+   * - ``m_rec_tready`` (400 ps outside)
+     - +13.3 ps top, +5.4 ps flat (path 187.8 ps)
+     - 127.1 ps, 119.2 flat
+     - Pin to 277 multiplexer selects: about 100 ps
+   * - ``m_rec_*`` outputs (400 ps outside)
+     - 315.7 ps less OCV
+     - 191.7 ps
+     - Flop and output buffer: about 80 ps, up to 67 ps more if the slice is
+       clocked at the mean
+   * - Partition crossing, top side (60%)
+     - 444.4 ps less 75 ps
+     - 325 ps
+     - Register to pin, or pin to a landing register under the column
+       through at most one gate
+   * - Partition crossing, partition side (40%)
+     - 296.3 ps less 49 ps
+     - 217.7 ps
+     - A flop at every pin. 1.x's outputs used about 188 ps
+   * - Lane accumulate loop
+     - -11.4 ps placed before high effort
+     - 617.7 ps
+     - Two 12-bit halves: about 460 ps
+   * - Accumulator to ``rw_data`` (resolve)
+     - +1.9 ps placed (rounding)
+     - 617.7 ps
+     - 12-bit increment, register beside its lane: about 470 ps
+   * - ``rw_data`` to the ray macros
+     - met
+     - 567.7 ps after the macro's 50 ps setup
+     - Up to 200 um of route and the BIST multiplexer
+   * - ``read_word`` to ``merge_sum``
+     - +17.4 ps routed, to ``run_word``
+     - 617.7 ps
+     - The add alone. The whole path met with +8.3 ps routed in
+       partition_1500-trial-1
+   * - ``merge_sum`` to ``run_word``
+     - (new)
+     - 617.7 ps
+     - Saturation and select: about 200 ps
+   * - Macro read to read register
+     - met
+     - 617.7 ps
+     - 240 ps in the macro (218 ps typical plus the 10% derate), short
+       wire: about 310 ps
+   * - Depth broadcast, multiply into ``product``
+     - met
+     - 617.7 ps
+     - One more level or a multiply stage if the trial leaves less than
+       40 ps with ideal clocks
+   * - BIST select and compare
+     - met
+     - 617.7 ps
+     - Local ``bist_select``, and reductions selected by ``bist_expect``
+
+How the figures come about. The port rows are 666.7 - 300 - 25 - 50 =
+291.7 ps and 666.7 - 400 - 25 - 50 = 191.7 ps, and flat 224.7 and 124.7 ps.
+For ``m_rec_tready`` 1.2's own figures count instead, because the top's
+sign-off already paid for the slice's early clock. With the path at 187.8 ps
+(bev_pool-eco1-2), 740.7 - 400 - 187.8 - 13.3 = 139.6 ps went to
+uncertainty, clock offsets and setup in the top's sign-off, and 147.5 ps flat,
+which leaves 127.1 and 119.2 ps for the path at 666.7 ps.
+The crossing rows are 400 - 25 - 50 = 325 ps and 266.7 - 25 - 24 = 217.7 ps,
+and the rows inside the partition 666.7 - 25 - 24 = 617.7 ps. The macros have
+a typical view only, and the constraints derate their delays by 10% either
+way, as in 1.x. The trial figures of each path are given in its section.
+
+bev_pool_1500-trial-1 placed the top with ideal clocks. Its worst families
+were ``m_rec_tready`` to ``port_beat`` (-414.4 ps), the merge FIFO read into
+the stage registers (-358.8 ps into ``main``, -338.3 ps into ``skid``), the
+stage arbitration (-84.1 ps), the register file's answer (-69.3 ps) and
+``col_free`` into ``free_local`` (-50.5 ps). The record port, the FIFO read
+change and the move of ``free_local`` address the first two and the last, and
+every family is reported again on the speed grade's RTL.
+
+Hold does not depend on the period, but the speed grade adds short paths that
+need hold at FF in func and shift: the landing registers under each column
+(``free_local``, ``ready_seen`` and the FIFO landing flops, tens of microns
+from the lower row's pins), ``merge_sum`` to ``run_word``, ``acc_carry`` to
+``acc_high``, ``bist_en`` to ``bist_select`` and the stretch flops. Their hold
+buffers count in the routed area below. The SLVT share is reported at each
+level and each trial against 32% of cells. partition_1500-trial-1 placed the
+partition with 19.5%.
+
+Area
+----
+
+The partition's outline keeps 1.x's rule. The core is sized so that the
+synthesized cells (each flop at the size of its scan twin), the taps and the
+macros fill 66% of it, up to the die's ceiling of 42,700 um\ :sup:`2`, which
+allows 610 rows (164.7 um of core, 169.02 um of die). Utilization rises above
+66% only if that ceiling binds, which happens above about
+7,800 um\ :sup:`2` of cells by the outline's measure. For 1.2's RTL at
+666.7 ps the measure was 6,887.9 um\ :sup:`2`, which gave 590 rows
+(partition_1500-trial-1).
+
+A flop counts 0.36 um\ :sup:`2` (``SDFHx1``) and a clock gate
+0.28 um\ :sup:`2` (``ICGx2``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 14 20 20
+
+   * - Change
+     - Flops
+     - Area (um\ :sup:`2`)
+     - Level
+   * - Carry of the split accumulator
+     - 48
+     - 17.5
+     - partition
+   * - Carry resolve into ``rw_data``
+     - 0
+     - about 0 (a 12-bit increment and a gate replace a 17-bit increment and
+       hold logic)
+     - partition
+   * - ``merge_sum`` and its six clock gates
+     - 1,632
+     - 596.5
+     - partition
+   * - ``bist_select`` copies
+     - 13
+     - 4.7
+     - partition
+   * - Depth broadcast level, if taken
+     - about 37
+     - 13.5
+     - partition
+   * - Reset stretch, FIFO landing flops, bridge fix
+     - 16
+     - 5.8
+     - top
+   * - Record port slice's multiplexers
+     - 0
+     - about 35
+     - top
+
+The partition's planned changes add 1,693 flops and about 619 um\ :sup:`2`,
+which brings the measure to about 7,510 um\ :sup:`2` (604 rows) and leaves
+about 290 um\ :sup:`2` (3.7%) under the ceiling for the sizing of the new
+logic. The budget itself is set at trial synthesis of the speed grade. Hold
+buffers and repair come after synthesis and are not in the measure. 1.2's
+routed cell area was 1.19 times its measure (7,890 against
+6,620 um\ :sup:`2`, partition-release-1.2), which projects about
+8,950 um\ :sup:`2` routed, 69.5% of a 604-row core against 1.2's 69.1%.
+
+With the partitions at 610 rows, the top's outline comes to 797.04 x 413.1 um
+= 329,257 um\ :sup:`2`, which leaves about 740 um\ :sup:`2` under its ceiling,
+less than 1 um of strip. The top's changes (about 40 um\ :sup:`2`) do not need
+it.
+
+Power and IR
+------------
+
+Dynamic power scales with frequency, 11% more at 666.7 ps. The new flops add
+little, since ``merge_sum`` loads once a bin and the carries are on the lane
+clocks. The workload then draws about 100 mW a partition and 610 to 630 mW at
+the top, against 88.1 mW (partition-release-1.2) and 544.5 mW
+(bev_pool_eco1-release-1.2). Static drop scales with current, so the top's
+1.31% (VSS) becomes about 1.47 to 1.52% against its 1.6%, and the partition's
+0.43% (VDD) about 0.49% against 0.8%. The locked limits fix that split of the
+3% at 1.25 times peak power.
+
+M8 and M9 already carry straps of the kit's widest 2 um at 1 um spacing (see
+Power grid), so neither can be widened or packed closer. The levers are on
+M7: the pairs over the strip and the channels (one pair every 10 um now), the
+groups over the partitions, and the via arrays between M6, M7 and M8. The
+top's drop is measured at trial, and if it reads above 1.5% the grid is
+strengthened then, not at the end.
+
+The shift clock stays at 200 MHz. Each partition's shift power grows with its
+flops, about 19%, from 44.2 mW (release-1.2) to about 53 mW, and the top's
+shift configuration takes the new figure. The partition's shift drop then
+rises from 0.14% to about 0.17% and the top's from 0.66% to about 0.78%. The
+chains grow by the same 19%, and every new flop joins them.
 
 
 Estimates

@@ -1,4 +1,4 @@
-# Partition outline, released size
+# Partition outline from the synthesized netlist, under the die's ceiling
 
 # The floorplan step resizes cells before the placement steps set the don't-use
 # list, and would bring in the barred xp cells, so the list holds from here on.
@@ -48,25 +48,32 @@ set core_sites [expr {int(ceil((3 * $pair_width + 2 * $pair_spacing) / $site_wid
 set core_width [expr {$core_sites * $site_width}]
 
 # Core height
-# The speed grade keeps the released outline, 584 rows, so that the top's
-# floorplan stands as released, and utilization rises above 66% instead.
-# The utilization that the netlist gives there is printed with it.
-set core_rows 584
-set core_height [expr {$core_rows * $row_height}]
+# Utilization is cells, taps and macros over the core, at 66%, as in 1.x,
+# up to the ceiling of 42,700 um2 for the die, above which utilization rises
+# instead. Taps stand in a checkerboard 25 um apart with an endcap at each
+# end of a row, which is about core_width / 50 + 2 taps a row.
+set utilization 0.66
 set tap [$db findMaster TAPCELL_ASAP7_75t_L]
 set tap_width [expr {[$tap getWidth] / double($dbu)}]
 set taps_per_row [expr {$core_width / 50.0 + 2}]
-set utilization [expr {($cell_area + $macro_area + $core_rows * $taps_per_row * $tap_width) / ($core_width * $core_height)}]
+set height [expr {($cell_area + $macro_area) / ($utilization * $core_width - $taps_per_row * $tap_width)}]
+set core_rows [expr {int(ceil($height / $row_height))}]
+set margin [expr {8 * $row_height}]
+set die_ceiling 42700.0
+set ceiling_rows [expr {int(floor(($die_ceiling / ($core_width + 2 * $margin) - 2 * $margin) / $row_height))}]
+if {$core_rows > $ceiling_rows} {
+  set core_rows $ceiling_rows
+}
+set core_height [expr {$core_rows * $row_height}]
 
 # Die
 # A margin of eight rows leaves room for the pins on the south edge and keeps
 # the core on the site and row grid.
-set margin [expr {8 * $row_height}]
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]
 set ::env(DIE_AREA) [format "0 0 %.3f %.3f" $die_width $die_height]
 set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $margin $margin \
   [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
 
-puts [format "Outline: cells %.1f um2, macros %.1f um2, core %.3f x %.3f um, die %.3f x %.3f um, utilization %.1f%%" \
-  $cell_area $macro_area $core_width $core_height $die_width $die_height [expr {100.0 * $utilization}]]
+puts [format "Outline: cells %.1f um2, macros %.1f um2, core %.3f x %.3f um, die %.3f x %.3f um, %d rows of %d" \
+  $cell_area $macro_area $core_width $core_height $die_width $die_height $core_rows $ceiling_rows]
