@@ -34,6 +34,13 @@ include reports.mk
 include handoff_extra.mk
 include release_inputs.mk
 
+# The speed grade's synthesis settings join the levels' own, after flow.mk
+# has set them.
+ifeq ($(GRADE),1500)
+  PARTITION_SYNTH_ENV += SYNTH_FIGURES='$(GRADE_SYNTH_FIGURES)'
+  POOL_SYNTH_ENV += SYNTH_FIGURES='$(GRADE_SYNTH_FIGURES)'
+endif
+
 SIGNOFF := signoff
 LEVELS := bev_partition bev_pool
 # Release 1.1 signs off the partition and the top after ECO 1

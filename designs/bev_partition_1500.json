@@ -2,21 +2,21 @@
   "top": "bev_partition",
   "files": [
     "rtl/bev_pkg.sv",
-    "rtl/bev_sram_64x256.sv",
-    "rtl/bev_sram_128x64.sv",
+    "rtl_1500/bev_sram_64x256.sv",
+    "rtl_1500/bev_sram_128x64.sv",
     "rtl/bev_clock_gate.sv",
     "rtl/bev_clock_mux.sv",
     "rtl/bev_sync.sv",
     "rtl/bev_col_in.sv",
     "rtl/bev_col_buffer.sv",
-    "rtl/bev_mac_array.sv",
-    "rtl/bev_ray_writer.sv",
+    "rtl_1500/bev_mac_array.sv",
+    "rtl_1500/bev_ray_writer.sv",
     "rtl/bev_ray_buffer.sv",
-    "rtl/bev_resampler.sv",
+    "rtl_1500/bev_resampler.sv",
     "rtl/bev_angle_table.sv",
     "rtl/bev_part_regs.sv",
-    "rtl/bev_part_mbist.sv",
-    "rtl/bev_partition.sv"
+    "rtl_1500/bev_part_mbist.sv",
+    "rtl_1500/bev_partition.sv"
   ],
   "inc": [],
   "spec": "doc/spec.rst",
