@@ -49,14 +49,14 @@
   "bench": {
     "top": "bev_tb",
     "files": [
-      "rtl/bev_col_dist.sv",
-      "rtl/bev_rec_merge.sv",
+      "rtl_1500/bev_col_dist.sv",
+      "rtl_1500/bev_rec_merge.sv",
       "rtl_1500/bev_apb_bridge.sv",
-      "rtl/bev_regs.sv",
+      "rtl_1500/bev_regs.sv",
       "rtl/bev_mbist_ctrl.sv",
       "rtl/bev_tap.sv",
-      "rtl/bev_reset_ctrl.sv",
-      "rtl/bev_pool.sv",
+      "rtl_1500/bev_reset_ctrl.sv",
+      "rtl_1500/bev_pool.sv",
       "build/grade_1500/src/tb/bev_tb.sv"
     ],
     "inc": [],

@@ -17,14 +17,14 @@
     "rtl/bev_part_regs.sv",
     "rtl_1500/bev_part_mbist.sv",
     "rtl_1500/bev_partition.sv",
-    "rtl/bev_col_dist.sv",
-    "rtl/bev_rec_merge.sv",
+    "rtl_1500/bev_col_dist.sv",
+    "rtl_1500/bev_rec_merge.sv",
     "rtl_1500/bev_apb_bridge.sv",
-    "rtl/bev_regs.sv",
+    "rtl_1500/bev_regs.sv",
     "rtl/bev_mbist_ctrl.sv",
     "rtl/bev_tap.sv",
-    "rtl/bev_reset_ctrl.sv",
-    "rtl/bev_pool.sv"
+    "rtl_1500/bev_reset_ctrl.sv",
+    "rtl_1500/bev_pool.sv"
   ],
   "inc": [],
   "spec": "doc/spec.rst",

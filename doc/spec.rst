@@ -848,8 +848,8 @@ folder. Flops are counted for one partition or for the top.
      - Seen at the ports
    * - ``bev_mac_array``
      - Split accumulator with a registered clear that loads the rounding
-       constant
-     - 48
+       constant, two copies of the clear a lane
+     - 96
      - 0
      - Nothing
    * - ``bev_mac_array``, ``bev_ray_writer``
@@ -864,9 +864,20 @@ folder. Flops are counted for one partition or for the top.
      - 0
      - Nothing
    * - ``bev_sram_64x256``, ``bev_sram_128x64``
-     - Local copy of the BIST select, and the compare as a select of two
-       reductions
-     - 13
+     - Local copies of the BIST select and of every BIST input, and the
+       compare as a select of two reductions
+     - 157
+     - +1 in BIST
+     - ``mbist_done`` and ``mbist_fail`` rise one cycle later
+   * - ``bev_part_mbist``
+     - One more stage on the pass and last tags of a read
+     - 2
+     - +1 in BIST
+     - As above
+   * - ``bev_partition``
+     - The MAC array hands the ray writer 17 bits a lane, and ``scan_en``
+       reaches the write data's clock gates
+     - 0
      - 0
      - Nothing
    * - ``bev_rec_merge``
@@ -880,9 +891,27 @@ folder. Flops are counted for one partition or for the top.
      - +1 for a record's turn
      - Partition: ``rec_tready`` keeps its rule. Engine: a record can leave
        one cycle later
-   * - ``bev_col_dist``
-     - West clock gates enabled from registers
+   * - ``bev_rec_merge``
+     - A head register in each FIFO, the stages' picks made ahead, and
+       register copies of ``owner`` and ``skid_valid`` for the data selects
+     - 1,641
      - 0
+     - Nothing beyond the landing flops
+   * - ``bev_col_dist``
+     - West clock gates enabled from registers, and ``ready_seen`` and
+       ``free_local`` under their columns
+     - 0
+     - 0
+     - Nothing
+   * - ``bev_regs``
+     - The addressed partition's answer registered beside the response
+     - 34
+     - +1 for a partition access
+     - A partition access ends one ``clk`` cycle later, inside the APB
+       handshake
+   * - ``bev_reset_ctrl``, ``bev_pool``
+     - ``record_enable``, a copy of ``port_enable`` for the record port
+     - 1
      - 0
      - Nothing
    * - ``bev_reset_ctrl``
@@ -908,9 +937,11 @@ folder. Flops are counted for one partition or for the top.
 As in 1.x, datapath registers that are loaded before they are read have no
 reset. The speed grade adds ``acc_carry`` (loaded by the clear of row 0, like
 the accumulator), ``merge_sum`` (loaded in g+2 of every bin before MERGE reads
-it), ``bist_select`` (one edge behind ``running``, which is reset) and
-``release_1`` and ``release_2`` (which can only lengthen a reset). The RTL's
-own list replaces this one once the RTL stands.
+it), ``bist_select`` (one edge behind ``running``, which is reset), the
+wrappers' copies of the BIST inputs (loaded from reset registers of the
+engine, or used only under ``bist_select`` or the copy of ``bist_check``),
+``compare_pass`` (like ``check_pass``) and ``release_1`` and ``release_2``
+(which can only lengthen a reset).
 
 Lane accumulate loop
 --------------------
@@ -945,12 +976,16 @@ which are {acc_high + acc_carry, acc_low[11:8]}. The value lies within
 10 ends with acc_low = 96, acc_high = 1 and acc_carry = 1, and the ray value
 is {1 + 1, 0} = 32.
 
-``clear`` is 1.x's per-lane copy of the first-row flag (``load_copy``, renamed
-``clear_copy``, loaded from ``first_d3``), high in the cycle whose add takes
-row 0 of a slice. It now forces the feedback inputs to their constants through
-one AND gate a bit (an OR gate at bit 7 of the low half) in front of the
-adders, instead of selecting behind them. Each half is then a gate and a
-12-bit add, about 460 ps with the flop. A carry-save loop would be one full
+``clear`` is the first-row flag, loaded from ``first_d3`` and high in the
+cycle whose add takes row 0 of a slice. It forces the feedback inputs to their
+constants through one AND gate a bit (an OR gate at bit 7 of the low half) in
+front of the adders, instead of selecting behind them. Each half is then a
+gate and a 12-bit add, about 460 ps with the flop. The clear sits in series
+with the carry chain, so its fanout must stay small: each lane has two copies,
+``clear_low_copy`` for the low half and ``clear_high_copy`` for the high half
+and the carry, where 1.x had one (``load_copy``). With one copy driving all 25
+gates, its buffer tree took about 200 ps of the loop in trial placement
+(partition_1500-trial-2). A carry-save loop would be one full
 adder deep, but it would add 1,152 flops (about 420 um\ :sup:`2`), which the
 area budget cannot carry.
 
@@ -1059,13 +1094,27 @@ partition_1500-trial-1 also missed two BIST paths:
 
 Each wrapper (``bev_sram_64x256`` and ``bev_sram_128x64``) therefore registers
 ``bist_en`` in a flop of its own, ``bist_select``, which drives its BIST
-multiplexers one cycle after ``running`` changes. The first BIST operation
-comes one cycle after ``running`` rises (``bist_ce`` is registered from
-``seq_active``) and the last three cycles before it falls, and a start
-requires every partition disabled and drained. Two rules follow, and
-verification checks both: a macro's functional chip enable is low in every
-cycle in which ``bist_select`` differs from ``running``, and ``bist_ce`` is
-high only while ``bist_select`` is high.
+multiplexers one cycle after ``running`` changes. A trial placement with only
+that change then missed on the other broadcasts (partition_1500-trial-5,
+-53.0 ps at ``wd_in`` of ``u_ray4``): ``bist_wbit`` drives the write-data
+multiplexers of all 13 macros through one buffer tree, and ``bist_addr``
+reaches every macro's address pins the same way. Each wrapper therefore also
+registers every BIST input (``bist_ce``, ``bist_we``, ``bist_addr``,
+``bist_wbit``, ``bist_check`` and ``bist_expect``) beside its macro, so that
+the engine's broadcasts drive 13 flops each. Every BIST operation reaches its
+macro one cycle later than in 1.x, and the wrapper still compares in the
+cycle after a read. ``bev_part_mbist`` carries the pass and last tags of a
+read through one more stage (``compare_pass``, ``compare_last``), so it
+samples the fail bits one cycle later and ``running`` falls one cycle later.
+
+The first BIST operation comes two cycles after ``running`` rises and the last
+three cycles before it falls, and a start requires every partition disabled
+and drained, so ``bist_select`` spans every operation. At the ports,
+``mbist_done`` and ``mbist_fail`` rise one cycle later than in 1.x and still
+clear in the cycle after a start is taken. Two rules follow, and verification
+checks both: a macro's functional chip enable is low in every cycle in which
+``bist_select`` differs from ``running``, and the wrapper's BIST chip enable
+is high only while ``bist_select`` is high.
 
 The compare becomes::
 
@@ -1075,10 +1124,7 @@ the same function as 1.x's, with both reductions of the read word independent
 of ``bist_expect``, which now drives one select a wrapper. Each branch sees
 faults of one polarity only (a bit stuck at 0 in the r1 reads, stuck at 1 in
 the r0 reads), so the BIST run on the final netlist is repeated with one fault
-of each kind. BIST still takes at least 1,920 cycles, 1.28 us. The other BIST
-broadcasts did not miss. If one misses at trial, each wrapper registers all of
-its BIST inputs, and ``bev_part_mbist`` delays the compare and its tags by one
-more cycle to match.
+of each kind. BIST still takes at least 1,920 cycles, 1.28 us.
 
 Record port
 -----------
@@ -1144,7 +1190,6 @@ speed grade lands both pins in flops first. For each partition n::
    records       <= records + landed_last - (fifo_pop & head.last)
    ready         <= rec_tvalid ? (held <= 4) : (held <= 5)
 
-   fifo_has_beat    = (count != 0) | landed_valid
    fifo_has_record  = (records != 0) | (count + landed_valid == 8)
    fifo_has_another = records > 1
 
@@ -1154,15 +1199,69 @@ so three more always fit), so ``rec_tready`` at the partition pins is
 unchanged. ``rec_tvalid`` reaches only flop inputs and the selects of
 ``write_pointer`` and ``ready``, and ``rec_tlast`` one AND gate. A record's
 TLAST counts in ``records`` one cycle after it is written, so a record can
-take its turn one cycle later, which costs no column time at 56% busy. A beat
-is still readable in the cycle after it is written, and a TLAST beat popped
-then adds and removes its count at the same edge, so ``records`` never goes
-below 0.
+take its turn one cycle later, which costs no column time at 56% busy, and
+``records`` never goes below 0.
 
-bev_pool_1500-trial-1 also missed the FIFO read into the merge stage
-registers (-358.8 ps into ``main``, -338.3 ps into ``skid``). The speed
-grade's RTL changes that read too, and the change is specified here when the
-RTL lands.
+Merge FIFO heads
+----------------
+
+In 1.x a merge stage reads each of its two FIFOs through the FIFO's
+eight-way read multiplexer, whose output runs across the stage's part of the
+strip (about 266 um for stage k with the FIFOs of partitions k and k+3) into
+``main`` and ``skid`` in the same cycle. Its TLAST bit also starts the
+arbitration into ``owner`` and ``turn``. The trial placement of 1.2's RTL at
+666.7 ps missed these paths by 358.8 ps (``main``), 338.3 ps (``skid``) and
+84.1 ps (``owner``) with ideal clocks (bev_pool_1500-trial-1).
+
+Each FIFO therefore shows its oldest beat from a head register beside its
+entries, and the stage reads only registers::
+
+   head_free     = ~head_valid | fifo_pop
+   head_load     = head_free & (held != head_valid)
+   head         <= entries[read_pointer]          (gated, when head_load)
+   head_valid   <= head_free ? (held != head_valid) : 1
+   read_pointer <= read_pointer + head_load
+   fifo_has_beat = head_valid
+
+``held`` (count + landed_valid) counts the head's beat as well, so ``ready``,
+``records`` and ``fifo_has_record`` keep the rules above and a FIFO still
+holds at most eight beats. An entry's gate closes only when all eight entries
+are full and the head is empty, which the ready rule never allows. The head
+(271 bits, 1,626 flops for the six FIFOs) has no reset, since it loads through
+its own clock gate, which opens in reset; ``head_valid`` resets to 0.
+
+A beat enters the head at the earliest in the cycle after it lands, so it can
+leave the FIFO two cycles after the partition showed it. A stage takes a
+partition only for a whole record, whose TLAST counts in ``records`` two
+cycles after it was shown, and by then the record's first beat is in the
+head. The head reloads at the edge at which its beat moves, so a record still
+leaves one beat a cycle. The head therefore adds no cycle at the ports beyond
+the landing flops.
+
+Each stage also makes its pick ahead for the two cases in which it can pick,
+a free stage and an owner whose TLAST moves in this cycle, and ``move_last``
+only chooses between them. Copies of ``owner`` and ``skid_valid``
+(``source_select``, ``skid_select``) drive the 271 selects of the beat and of
+``main_next``, so the arbitration does not wait on that load. Neither changes
+a cycle at the ports.
+
+The top's trial placement with these changes (bev_pool_1500-trial-3) then
+missed only at ``m_rec_tvalid``, by 128.4 ps: ``port_enable`` stands at the
+west end of the strip beside the column port, and the gate that combines it
+with the slice's state was placed half way, so the slice's own path crossed
+the strip twice. ``bev_reset_ctrl`` now gives the record port a copy of its
+own, ``record_enable``, the same register as ``port_enable``, which the strip
+places beside the slice. With it the top placed within 22.7 ps
+(bev_pool_1500-trial-4).
+
+Register file answer
+--------------------
+
+The addressed partition's configuration answer is registered once more beside
+the response in ``bev_regs`` (``selected_valid``, ``selected_rdata``,
+``selected_error``), since the answer's valid flag crossed the strip and drove
+a 50-load enable in the same cycle (-69.3 ps in bev_pool_1500-trial-1). A
+partition access ends one ``clk`` cycle later, well inside the APB handshake.
 
 Column port
 -----------

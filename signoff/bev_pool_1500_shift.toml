@@ -12,7 +12,8 @@ workload = "test=shift +period_ns=5"
 from_ns = "shift_toggle_from_ns"
 to_ns = "shift_toggle_to_ns"
 
-# Each partition counts with the power of its own shift run (partition
-# configuration in shift, 44.2 mW), since a hardened block otherwise counts
-# with its main run's functional power.
-macro_mw.bev_partition = 44.2
+# Each partition counts with the power of its own shift run (the speed
+# grade's partition configuration in shift, 46.2 mW in run
+# partition_1500-trial-7), since a hardened block otherwise counts with its
+# main run's functional power.
+macro_mw.bev_partition = 46.2
