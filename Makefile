@@ -26,6 +26,7 @@ include eco.mk
 include tests/power_on.mk
 include tests/mutant_proofs/partition.mk
 include tests/mutant_proofs/top.mk
+include tests/grade_1500/checks.mk
 include checks.mk
 include checks/targets.mk
 include checks/timing.mk
@@ -45,6 +46,8 @@ SIGNOFF := signoff
 LEVELS := bev_partition bev_pool
 # Release 1.1 signs off the partition and the top after ECO 1
 RELEASE_LEVELS := bev_partition bev_pool_eco1
+# The 1.5 GHz speed grade
+GRADE_LEVELS := bev_partition_1500 bev_pool_1500
 CHECK_OUT := build/checks
 
 .PHONY: ci ci-sources ci-layout model-check cases-check bench design-check mutants coverage final-sims early stage-slack route-drc flat-checks \
@@ -64,7 +67,8 @@ bench:
 
 # Sign-off checks that need only the sources
 design-check: eco-sources
-	@for level in $(sort $(LEVELS) $(RELEASE_LEVELS)); do \
+	@$(MAKE) --no-print-directory GRADE=1500 grade-sources
+	@for level in $(sort $(LEVELS) $(RELEASE_LEVELS) $(GRADE_LEVELS)); do \
 	  $(SIGNOFF) run signoff/$$level.toml --only lock,design,bench --out $(CHECK_OUT)/$$level.design || exit 1; \
 	done
 
@@ -150,55 +154,36 @@ final-sims: $(call on_build,views-partition $(CHECK_TOP_BUILT))
 reset-xprop-gates:
 	$(MAKE) --no-print-directory reset-xprop RESET_XPROP_DESIGN=gates
 
-# The source checks run beside the layout, which takes most of the time. The
-# layout's own steps stay in one make each, one after another (-j1), since
-# several of them call make again on the same stage stamps. Beside the top's
-# tree, routing and ECO run the checks of the placed levels, ECO 1's
-# synthesis, the checks of the partition and the mutant proofs, at low
-# priority. Release 1.0's
-# ECO timing report, GDS, parasitics and final timing then run beside ECO 1,
-# and ECO 1's parasitics and timing beside the checks of its netlists, with
-# the timing checks after them. A make that runs beside another one that
-# builds takes the build as it stands (CHECKS_ON_BUILT=1), so that no two
-# makes check the same stamps at once.
-ci-sources: model-check cases-check design-check mutants coverage power-on power-on-frozen
+# The source checks run beside the layout, which takes most of the time.
+# Release 1.2's layouts are no longer built here: the lists of the files that
+# their build reads hold them (release_inputs.mk), and `make signoff` rebuilds
+# them in full. The speed grade's flow runs at full size through detailed
+# routing at both levels. Its layout steps stay in one make each, one after
+# another (-j1), since several of them call make again on the same stage
+# stamps. Beside the top's tree and routing run the checks of the placed
+# levels and of the routed partition, and the mutant proofs, at low priority.
+# A make that runs beside another one that builds takes the build as it
+# stands (CHECKS_ON_BUILT=1), so that no two makes check the same stamps at
+# once.
+ci-sources: model-check cases-check design-check mutants coverage power-on power-on-frozen \
+  release-inputs-check release-inputs-fault grade-checks grade-checks-fault
 
-CI_BESIDE_TOP := floorplan-check early $(ECO1_NETLIST) equiv-partition equiv-fault scan-shift-partition
-CI_NETLIST_CHECKS := equiv-pool scan-shift-pool bist-gates reset-xprop-gates
-CI_TIMING_CHECKS := targets flat-checks
+CI_BESIDE_TOP := floorplan-check early equiv-partition equiv-fault
 
-.PHONY: ci-beside-top ci-mutant-proofs ci-top ci-final-pool ci-eco1-edit ci-netlist-checks ci-timing-checks ci-last-checks
-ci-layout: place-partition place-pool
+.PHONY: ci-beside-top ci-mutant-proofs ci-top
+ci-layout:
+	$(MAKE) --no-print-directory -j1 GRADE=1500 views-partition place-pool
 	$(MAKE) --no-print-directory -j3 -k --output-sync=target ci-beside-top ci-top ci-mutant-proofs
-	$(MAKE) --no-print-directory -j4 -k --output-sync=target ci-final-pool ci-netlist-checks ci-timing-checks ci-last-checks
-
-ci-netlist-checks ci-timing-checks: ci-eco1-edit
-ci-last-checks: ci-final-pool ci-timing-checks
+	$(MAKE) --no-print-directory -j1 GRADE=1500 CHECKS_ON_BUILT=1 EQUIV_POOL_STAGE=5_3_fillcell equiv-pool
 
 ci-beside-top:
-	nice -n 10 $(MAKE) --no-print-directory -j1 -k CHECKS_ON_BUILT=1 $(CI_BESIDE_TOP)
+	nice -n 10 $(MAKE) --no-print-directory -j1 -k GRADE=1500 CHECKS_ON_BUILT=1 $(CI_BESIDE_TOP)
 
 ci-mutant-proofs:
 	nice -n 10 $(MAKE) --no-print-directory -j2 -k --output-sync=target mutant-proofs mutant-proofs-fault
 
 ci-top:
-	$(MAKE) --no-print-directory -j1 $(POOL_FINAL)/$(POOL).v
-
-ci-final-pool:
-	$(MAKE) --no-print-directory -j1 final-pool
-
-ci-eco1-edit:
-	$(MAKE) --no-print-directory -j1 CHECKS_ON_BUILT=1 $(ECO1_FINAL)/$(POOL).v
-
-ci-netlist-checks:
-	$(MAKE) --no-print-directory -j4 -k --output-sync=target CHECKS_ON_BUILT=1 $(CI_NETLIST_CHECKS)
-
-ci-timing-checks:
-	$(MAKE) --no-print-directory -j1 CHECKS_ON_BUILT=1 $(ECO1_FINAL)/$(POOL).def
-	$(MAKE) --no-print-directory -j4 -k --output-sync=target CHECKS_ON_BUILT=1 $(CI_TIMING_CHECKS)
-
-ci-last-checks:
-	$(MAKE) --no-print-directory -j1 CHECKS_ON_BUILT=1 final-eco1 stage-slack route-drc
+	$(MAKE) --no-print-directory -j1 GRADE=1500 route-pool
 
 ci:
 	@mkdir -p $(CHECK_OUT)

@@ -302,8 +302,11 @@ design and on function and verification.
      - Trial synthesis and placement at 666.7 ps, run partition_1500-trial-1
        on 1.2's RTL with ideal clocks: WNS -89.1 ps at ``rw_data``,
        accumulator -74.2, ray-buffer write pins -56.2, BIST compare -33.3,
-       multiply +2.2, ``run_word`` +9.2 ps. Trials on the speed grade's RTL
-       and ``test=workload`` on it: to run.
+       multiply +2.2, ``run_word`` +9.2 ps. On the speed grade's RTL,
+       partition_1500-trial-7 placed within 39.4 ps and met sign-off's slack
+       check routed (+15.3/+5.9 ps), and ``test=workload`` passes at 666.7 ps
+       with 4,096 x 48 (``runs/grade-1500-trial.rst``). A whole sign-off:
+       to run.
    * - S2
      - The port and boundary budgets left out OCV. ``m_rec_tready`` keeps
        about 190 ps rather than 242, flat timing (port register 117 ps from
@@ -326,7 +329,8 @@ design and on function and verification.
      - 16 cycles at the pin, and ``bev_reset_ctrl`` holds the core reset two
        cycles longer, so it lasts at least 17 x 666.7 ps = 11.33 ns.
      - ``test=resets`` of the locked bench at 666.7 ps on the speed grade's
-       RTL: to run. The derivation in the specification (section Speed grade
+       RTL passes (design and bench checks of ``bev_pool_1500``). The
+       derivation in the specification (section Speed grade
        at 1.5 GHz, Core reset). An own check that the stretched reset lasts
        its cycles: to write.
    * - S4
@@ -363,7 +367,10 @@ design and on function and verification.
        The specification found M9 at the 2.0 um maximum width and 1 um
        spacing too (section Power grid). Partition shift power is measured
        again for the top's shift configuration.
-     - Top IR at trial and at sign-off, func and shift: to run.
+     - The top's IR estimate at the floorplan with 94.2 mW partitions reads
+       1.31% VDD and 1.36% VSS, under 1.5%, so the grid stands; the
+       partition's shift power is 46.2 mW (partition_1500-trial-7). Top IR
+       at sign-off, func and shift: to run.
    * - S7
      - Little area under the locked outlines: at 66%, about 7,800 um\ :sup:`2`
        of partition cell area (17.6% over 1.2) and about 740 um\ :sup:`2` of
@@ -375,8 +382,10 @@ design and on function and verification.
        ceiling binds. The cell-area budget is set at trial synthesis.
      - Run partition_1500-trial-1 (1.2's RTL at 666.7 ps): 6,887.9
        um\ :sup:`2` by the outline's measure, 590 rows. Trial synthesis of
-       the speed grade against the budget, the die-area goals of both levels
-       and ``make floorplan-check`` (placed utilization 66 +- 4%): to run.
+       the speed grade: 7,499.2 um\ :sup:`2`, 604 rows of 610, die 42,233
+       um\ :sup:`2`, placed utilization 67.2% (partition_1500-trial-7), top
+       die 326,670 um\ :sup:`2` (bev_pool_1500-trial-4). ``make
+       floorplan-check`` on the speed grade runs in CI.
    * - TIM-1
      - 1.x met the 1.2 ns group spacing only after the routed ECO's clock
        balance step (spread 217.3 ps before it, 171.4 ps after). A 2.0 build
@@ -399,8 +408,8 @@ design and on function and verification.
        (see S7), so utilization stays at 66% unless the ceiling binds. No
        ``round_data`` fallback is planned, and a routed-area line for repair
        and hold buffers is added from 1.2's ratio.
-     - Trial synthesis area, ``make floorplan-check`` and the routed cell
-       area of the trial route, on the speed grade's RTL: to run.
+     - Trial synthesis 7,499.2 um\ :sup:`2`, routed 8,913.4 um\ :sup:`2`
+       at 69.1% (partition_1500-trial-7); ``make floorplan-check`` in CI.
    * - TIM-3
      - No trial of the top at 666.7 ps. Every top path with less than 74 ps
        of slack at 740.7 ps fails, and only three top path families were
@@ -413,7 +422,9 @@ design and on function and verification.
        the register file's answer (-69.3 ps) and ``col_free`` into
        ``free_local`` (-50.5 ps). The speed grade's RTL adds a change for the
        FIFO read, specified when the RTL lands.
-     - Top trial placements with the speed grade's RTL: to run.
+     - bev_pool_1500-trial-4 placed within 22.7 ps, with a head register in
+       each FIFO and ``record_enable`` for the record port; routed after the
+       ECO it misses setup by 37.8 ps at the record port.
    * - TIM-4
      - The top's side of the partition crossing drops to 325 ps, while the
        registers that drive the configuration, ``rst_n`` and ``mbist_start``
@@ -459,7 +470,8 @@ design and on function and verification.
        post-tree timing. Each is added if a path into ``depth_byte``,
        ``depth_copy`` or ``product`` has less than 40 ps with ideal clocks,
        and its effect at the ports is stated when it is taken.
-     - Trial reports of those paths: to run.
+     - partition_1500-trial-7: multiply +5.1 ps placed with ideal clocks,
+       the worst routed path at sign-off (+15.3 ps); no level added yet.
    * - TIM-8
      - The top's scaled drop, 1.47 to 1.52% against 1.6%, already reaches the
        1.5% trigger, and the named levers act on about 2 of its 9 mV.
@@ -467,7 +479,9 @@ design and on function and verification.
      - Accepted in part. IR is measured at trial. The split of the 3%
        cannot move, because the locked limits give the top 1.6% and each
        partition 0.8%.
-     - Top IR at trial and at sign-off, func and shift: to run.
+     - IR estimate at the floorplan 1.31% VDD, 1.36% VSS; partition 0.48%
+       VDD, 0.44% VSS at 94.2 mW (partition_1500-trial-7). Top IR at
+       sign-off: to run.
    * - TIM-9
      - The SLVT share was not budgeted for the shorter period, and repair
        over 74 ps tends to swap cells to SLVT against the 32% limit.
@@ -501,14 +515,15 @@ design and on function and verification.
      - minor
      - Accepted. The partition's shift IR is reported, and the spread covers
        every register clocked in shift.
-     - Partition shift IR and ``make edge-offsets``: to run.
+     - Partition shift power 46.2 mW (partition_1500-trial-7); shift IR
+       figures and ``make edge-offsets``: to run.
    * - TIM-13
      - Figures disagreed or were not derived: the top's remaining die, 88.1
        against 88.2 mW for a partition, 240.0 against 244.5 ps of partition
        insertion, and 72, 74 or 85 ps for the loop's shortfall.
      - minor
      - Accepted. Each figure is derived once and names the run that made it.
-     - The trials' run records: open.
+     - ``runs/grade-1500-trial.rst``.
    * - FUN-1
      - The PSLVERR window rested on 1.x's measured 4.3 ``pclk`` cycles. A
        ``pclk`` synchronizer that takes its third edge moves the last answer
@@ -519,9 +534,13 @@ design and on function and verification.
        (specification, section Speed grade at 1.5 GHz, Core reset): a
        transfer answered with PSLVERR ends within 6.33 ``pclk`` cycles of the
        rise of ``rst_n``.
-     - An own reset check at 666.7 ps with the ``pclk`` phase swept and each
-       synchronizer at 2 or 3 edges, seen failing on a copy without the
-       stretch: to write.
+     - ``make grade-reset-stretch``: 256 trials at 32 phases of ``clk``, each
+       synchronizer at 2 or 3 edges, shortest core reset 17 cycles (11.334
+       ns), last PSLVERR 43.25 ns after ``rst_n`` rises; it fails on 1.2's
+       ``bev_reset_ctrl`` (15 cycles, 10.0 ns). It also found ``blocked``
+       reaching the APB side in every trial without the stretch, since the
+       bridge holds it until its echo returns, so the stretch's reason in the
+       specification may be stronger than needed: open.
    * - FUN-2
      - At 1.2's 32.4 ps a full adder the g+2 path into ``merge_sum`` comes to
        635 to 655 ps against 611 to 626 ps, and unlike the other paths it had
@@ -531,8 +550,8 @@ design and on function and verification.
        ``read_word`` to ``run_word`` at 666.7 ps (+8.3 ps routed), so the
        estimate was pessimistic. The fallback, MERGE one cycle later at 832
        cycles a column, is stated.
-     - Trial report of the ``read_word`` to ``merge_sum`` group and
-       ``test=workload``: to run.
+     - partition_1500-trial-7: ``merge_sum`` -27.0 ps placed with ideal
+       clocks, met routed; ``test=workload`` passes.
    * - FUN-3
      - A stage taken on a partition crossing had its effect stated only for
        the record port. On ``col_free`` or ``col_tready`` it moves the cycle
@@ -569,7 +588,12 @@ design and on function and verification.
      - Accepted. A proof of the lane arithmetic against (sum + 128) >>> 8, a
        check of the saturating add, and a lockstep run of 1.2's and the
        speed grade's partition.
-     - The proof, the check and the lockstep run: to write.
+     - ``make grade-lane-proof`` (lanes 0 and 47 with free products, and
+       ``saturate`` against ``add_saturate``, by k-induction) and ``make
+       grade-lockstep`` (eight seeds, every partition pin every cycle against
+       1.2's) pass, and their fault runs fail. ``rec_tdata`` may differ
+       without ``rec_tvalid`` for a cycle after a core reset, which the
+       lockstep allows and counts.
    * - FUN-7
      - Faults of the record slice and the landing FIFO show only under
        back-pressure that the locked bench may not produce, such as a
@@ -584,7 +608,7 @@ design and on function and verification.
        not the fourth.
      - minor
      - Accepted. The specification says the fifth edge.
-     - The edge checks of the reset check in FUN-1: to write.
+     - The edge checks of ``make grade-reset-stretch``.
    * - FUN-9
      - The depth level named about 29 of its 37 delayed flops, and did not
        say that ``busy`` covers the added stage.

@@ -108,3 +108,17 @@ partition-release-1.2,whole sign-off (release bars),21.8,0.0,7.0,,0,7890.0
 bev_pool_eco1-release-1.2,whole sign-off (release bars),13.3,0.0,8.5,,0,12230.5
 bev_pool_eco1-record-3,slack renewed into the record (--only slack --record),13.3,,8.5,,,
 bev_pool-release-1.2,whole sign-off of release 1.0's top (release bars),9.4,0.0,13.0,,0,12229.1
+partition_1500-trial-0,"placement, 1.2's RTL at 666.7 ps on 1.2's outline",-148.5,-4031.7,-8.1,,not routed,7475.6
+partition_1500-trial-0,"routed, sign-off slack",7.0,,2.4,,0,
+partition_1500-trial-1,"placement, 1.2's RTL at 666.7 ps",-89.1,-967.6,-8.1,,not routed,7474.0
+partition_1500-trial-1,"routed, sign-off slack",-1.1,,4.3,,0,8169.6
+partition_1500-trial-2,"placement, speed grade's RTL",-84.4,-451.0,-8.4,,not routed,7816.7
+partition_1500-trial-5,"placement, two clear copies",-53.0,-300.3,-8.1,,not routed,7865.6
+partition_1500-trial-6,"placement, estimate derate 0.05",-29.6,-101.0,-8.2,,not routed,7932.2
+partition_1500-trial-7,"placement, BIST inputs registered",-39.4,-81.9,-14.1,,not routed,8037.1
+partition_1500-trial-7,"routed, sign-off slack",15.3,,5.9,,0,8913.4
+bev_pool_1500-trial-1,"placement, 1.2's RTL at 666.7 ps",-414.4,-164606.9,1.2,,not routed,10046.6
+bev_pool_1500-trial-2,"placement, 1.2's RTL at 666.7 ps",-202.3,-23195.2,4.8,,not routed,10095.9
+bev_pool_1500-trial-3,"placement, speed grade's RTL",-128.4,-132.8,2.9,,not routed,10504.6
+bev_pool_1500-trial-4,"placement, record_enable",-22.7,-81.8,8.8,,not routed,10621.2
+bev_pool_1500-trial-4,"routed ECO, router's timing on its extraction",-37.8,,-6.9,,0,
