@@ -164,7 +164,8 @@ reset-xprop-gates:
 # levels and of the routed partition, and the mutant proofs, at low priority.
 # A make that runs beside another one that builds takes the build as it
 # stands (CHECKS_ON_BUILT=1), so that no two makes check the same stamps at
-# once.
+# once. The routed top's equivalence runs last, alone, and writes its netlist
+# from the routed database itself.
 ci-sources: model-check cases-check design-check mutants coverage power-on power-on-frozen \
   release-inputs-check release-inputs-fault grade-checks grade-checks-fault
 
@@ -174,7 +175,7 @@ CI_BESIDE_TOP := floorplan-check early equiv-partition equiv-fault
 ci-layout:
 	$(MAKE) --no-print-directory -j1 GRADE=1500 views-partition place-pool
 	$(MAKE) --no-print-directory -j3 -k --output-sync=target ci-beside-top ci-top ci-mutant-proofs
-	$(MAKE) --no-print-directory -j1 GRADE=1500 CHECKS_ON_BUILT=1 EQUIV_POOL_STAGE=5_3_fillcell equiv-pool
+	$(MAKE) --no-print-directory -j1 GRADE=1500 EQUIV_POOL_STAGE=5_3_fillcell equiv-pool
 
 ci-beside-top:
 	nice -n 10 $(MAKE) --no-print-directory -j1 -k GRADE=1500 CHECKS_ON_BUILT=1 $(CI_BESIDE_TOP)

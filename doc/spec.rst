@@ -1050,6 +1050,11 @@ MERGE, and ``run_word`` loads only in MERGE. ``same_cell`` is registered in
 both READ cycles and holds in MERGE. A bin still takes five cycles and a
 record seven, 768 cycles for a column of 64 bins and 64 records.
 
+One difference shows at the pins, outside any transfer. A core reset opens
+the run and record clock gates, so ``run_word`` reloads from the stale
+``merge_sum``, and ``rec_tdata`` can differ from 1.x's for a cycle after the
+reset while ``rec_tvalid`` is low.
+
 The g+3 path (an XOR, the saturation and the select) is about 200 ps. The g+2
 path is the trial's path without them, and the trial shows whether
 ``read_word``'s gated clock must be balanced to that of ``run_word``. If the
