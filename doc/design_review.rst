@@ -357,7 +357,7 @@ design and on function and verification.
      - ``make release-inputs-check`` in CI. ``make release-inputs-fault`` was
        seen failing on an edited ``flow/bev_partition/config.mk`` ("INPUTS
        FAIL: 1 of 778 files and 0 of 2 tool versions differ"). CI time on an
-       idle clean clone: to measure.
+       idle clean clone: 15 min 4 s on ``fc9567a`` (``runs/ci-time-2.rst``).
    * - S6
      - The IR remedy named M8, which is already at the kit's 2.0 um maximum
        strap width, and the shift case changes, since the top's shift
