@@ -601,7 +601,10 @@ design and on function and verification.
      - moderate
      - Accepted. An equivalence check of the slice's next-state functions
        and a proof of the FIFO rules.
-     - The equivalence check and the proof: to write.
+     - ``make grade-slice-proof``: the slice's registers, the ``m_rec`` pins
+       and the ready towards the last stage equal release 1.2's by
+       k-induction, with the stages cut free; its fault run fails. The proof
+       of the FIFO rules: to write.
    * - FUN-8
      - With the equations as written, ``m_rec_tvalid`` falls on the fifth
        edge at which ``rst_n`` is low when the synchronizer misses the first,
@@ -630,7 +633,8 @@ design and on function and verification.
      - Accepted. The bridge row is added, and the function's reference is
        release 1.1 (release 1.2 changed no RTL after 1.1).
      - A check that each module is defined once in the speed grade's file
-       lists: to write.
+       lists: ``make grade-module-once``, which fails on a list that reads a
+       changed module from ``rtl/``.
    * - FUN-12
      - The speed grade adds registers without reset, against the 1.x rule
        that ``rst_n`` resets every ``clk`` register, so a random-start reset
