@@ -132,9 +132,14 @@ slice's 274 beat flops (-30.3 ps in the router's timing of the ECO's
 database), ``m_rec_tvalid`` (-21.7), ``port_skid_valid`` (-21.3) and
 ``port_valid`` (-16.5). The pin reaches about 280 multiplexer selects through
 an inverter tree and keeps 127 ps after its 400 ps outside and the clock's
-uncertainty, against about 100 ps estimated. That is the case the
+uncertainty, against about 100 ps estimated. The slice's flops are
+clocked 77.7 ps ahead of the register from which the port budgets count
+(``port_beat[262]`` at 434.2 ps against 511.9 ps at SS), which the input
+side pays, and the outputs carry two hold buffers (62 ps) that the early
+launch called for, which leaves ``m_rec_tdata`` +2.1 ps. That is the case the
 specification's Record port section plans for: the slice's flops take a
-branch of the tree balanced later than the top's mean register arrival. The
+branch of the tree balanced to the top's mean register arrival, and the
+output hold buffers go with the early clock. The
 ECO's setup repair, tuned at 740.7 ps, added 1,018 cells without moving the
 worst end.
 

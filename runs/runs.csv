@@ -122,3 +122,4 @@ bev_pool_1500-trial-2,"placement, 1.2's RTL at 666.7 ps",-202.3,-23195.2,4.8,,no
 bev_pool_1500-trial-3,"placement, speed grade's RTL",-128.4,-132.8,2.9,,not routed,10504.6
 bev_pool_1500-trial-4,"placement, record_enable",-22.7,-81.8,8.8,,not routed,10621.2
 bev_pool_1500-trial-4,"routed ECO, router's timing on its extraction",-37.8,,-6.9,,0,
+partition_1500-record-1,"whole sign-off, SIGNOFF PASS (--record)",15.3,0.0,5.9,,0,8803.5

@@ -15,6 +15,22 @@ bev_partition,setup_slack_ns,0.021793
 bev_partition,synth_cells,40506
 bev_partition,timed_endpoints,42261
 bev_partition,wire_length_um,627817
+bev_partition_1500,bench_column_cycles,4096
+bev_partition_1500,bench_lanes,48
+bev_partition_1500,bench_shift_toggle_from_ns,23103
+bev_partition_1500,bench_shift_toggle_to_ns,28098
+bev_partition_1500,cell_area_um2,8803.48
+bev_partition_1500,core_area_um2,40438.6
+bev_partition_1500,die_area_um2,42233
+bev_partition_1500,excepted_endpoints,0
+bev_partition_1500,exceptions,4
+bev_partition_1500,hold_slack_ns,0.005884
+bev_partition_1500,period_ns,0.6667
+bev_partition_1500,power_mw,94.2351
+bev_partition_1500,setup_slack_ns,0.015323
+bev_partition_1500,synth_cells,45318
+bev_partition_1500,timed_endpoints,49833
+bev_partition_1500,wire_length_um,711471
 bev_pool,bench_column_cycles,4096
 bev_pool,bench_lanes,48
 bev_pool,bench_shift_toggle_from_ns,23523
