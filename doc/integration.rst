@@ -274,9 +274,11 @@ Reset        Domain      Minimum low time              Note
 
 With a slower ``pclk``, ``rst_n`` must stay low for one ``pclk`` period plus two
 ``clk`` cycles. The stream handshakes (``s_col_tready``, ``m_rec_tvalid``) fall
-no later than the fourth ``clk`` edge at which ``rst_n`` is low, and an APB
-access that starts within 4 ``pclk`` cycles after ``rst_n`` rises can still end
-with PSLVERR. After a core reset every partition is disabled, so software
+no later than the fifth ``clk`` edge at which ``rst_n`` is low. An APB access
+first sampled with PENABLE high up to 52.6 ns after ``rst_n`` rises can still
+end with PSLVERR, at the specification's clocks and the shortest ``rst_n``
+(53.3 ns for the speed grade), and the window for other clocks is given in the
+interface. After a core reset every partition is disabled, so software
 loads the angle tables and then enables the partitions. The full rules are in
 *BEV pooling engine specification*, Resets.
 
@@ -386,7 +388,10 @@ APB    Write 1 to ``MBIST_CTRL.START`` (0x3018). A refused start ends with
 TAP    Load instruction 0x8 (MBIST) and shift the 16-bit data register with
        bit 0 (START) at 1, after a 0 if START was already high. Capture
        gives RUNNING, DONE, FAIL, REFUSED and the partition FAIL bits
-       [10:5], up to two ``tck`` cycles behind the core.
+       [10:5], up to four ``tck`` cycles behind the core (five where a
+       synchronizer takes the change an edge late). Each capture shows the
+       status as it stood at one time, so DONE and FAIL can be taken from
+       the same capture.
 =====  ======================================================================
 
 A run takes at least 1,920 ``clk`` cycles, and the bench saw DONE 2,078 cycles

@@ -396,9 +396,15 @@ record to a partition only while it sees ``col_free`` high, and it may leave
 gaps between the beats of a record.
 
 ``col_free`` is a register. It is 1 while a bank is neither full nor being
-filled, or while the partition is disabled. It falls within a few cycles of the
-first beat of a record that takes the last free bank, far sooner than the 160
-beats of the record, so the top never starts a second record on a stale 1.
+filled, or while the partition is disabled. It falls on the second ``clk`` edge
+after the partition's pin flop takes the first beat of a record that takes the
+last free bank, far sooner than the 160 beats of the record, so the top never
+starts a second record on a stale 1. The top copies ``col_free`` through two
+registers onto ``s_col_free``. For a record that does not wait at the head of
+the column stream, ``s_col_free`` falls 6 ``clk`` cycles after the record's
+first beat is taken on ``s_col`` for partitions 0 and 3, 7 for partitions 1
+and 4, and 8 for partitions 2 and 5, one distribution stage further east each.
+These counts hold for release 1.2 and for the speed grade.
 
 
 Configuration port
@@ -538,7 +544,8 @@ register, and while BIST runs any angle-table access or ``CTRL`` write, are
 answered with ``cfg_error`` and have no effect.
 
 ENABLED is the effective enable, ``CTRL.ENABLE`` while BIST is not running.
-BANK_FULL shows the two banks. RECEIVING is high while a record is being stored
+BANK_FULL shows the two banks, bit 2 for bank 0 and bit 3 for bank 1. The
+first column stored after a core reset takes bank 0. RECEIVING is high while a record is being stored
 into a bank, and not while one is being discarded. DRAINED is high when no
 record is being stored, no bank is full, the MAC array is idle, no ray bin is
 full, no column tag is queued, the resampler is idle and no record beat is
@@ -564,7 +571,7 @@ Engine registers
    * - 0x3004
      - ``STATUS``
      - RO
-     - 0
+     - 0x0000_003F
      - [5:0] COL_FREE, the value of ``s_col_free``
    * - 0x3008
      - ``IRQ_STATUS``
@@ -598,17 +605,24 @@ Engine registers
      - [0] RUNNING, [1] DONE, [2] FAIL, [3] REFUSED, [13:8] FAIL of each
        partition
 
+Unused bits read 0 and ignore writes, so a write to ``MBIST_CTRL`` with
+START 0 has no effect whatever its other bits hold. ``STATUS`` reads 0x3F
+after a core reset, since every partition is then disabled.
 ``BAD_DEST_COUNT`` and ``LENGTH_ERROR_COUNT`` are 32 bits and wrap. The first
 distribution stage counts a record with TDEST above 5 only as a bad
 destination, and sets the matching ``IRQ_STATUS`` bit with each count.
-``irq`` is the registered OR of ``IRQ_STATUS`` and ``IRQ_ENABLE``.
+``irq`` is registered, and is high while some ``IRQ_STATUS`` bit and its
+``IRQ_ENABLE`` bit are both set.
 
 A write of 1 to ``MBIST_CTRL.START`` starts BIST on all six partitions, and a
 write of 0 has no effect. The start is refused with PSLVERR unless BIST is idle
 and every partition reads ENABLE 0 and DRAINED 1. RUNNING is high from the
 accepted start until every partition reports done. DONE and FAIL then show the
 result, and an accepted start clears them. REFUSED shows whether the last start
-from either port was refused.
+from either port was refused. For example, an APB start that arrives while a
+TAP start is being checked is refused, and REFUSED stays 1 when that check
+passes and BIST runs (``MBIST_STATUS`` reads 0x9 during the run and 0xA
+after it).
 
 
 Test access port
@@ -639,11 +653,26 @@ Bits    Access  MBIST data register
 15:11   capture 0
 ======= ======= ===============================================
 
-Update-DR loads bit 0 into the START level and ignores the other bits. The
-core starts BIST on a rising edge of START, seen through a synchronizer, and
+Update-DR loads bit 0 into the START level and ignores the other bits. START
+changes on the rising ``tck`` edge that leaves Update-DR, half a cycle after the
+falling edge at which IEEE 1149.1 updates a data register's parallel output,
+so a start reaches the core half a ``tck`` cycle later than that edge. The core
+starts BIST on a rising edge of START, seen through a synchronizer, and
 applies the same check as for an APB start. To start again the TAP writes 0 and
-then 1. The status bits are synchronized into ``tck`` and can lag the core by
-two ``tck`` cycles.
+then 1. Test-Logic-Reset drops START however it is reached, by ``trst_n`` or
+by five ``tck`` edges with TMS high.
+
+The status bits cross into ``tck`` through two-flop synchronizers, and the
+TAP takes the ten-bit word into the register that Capture-DR reads only when
+two successive ``tck`` samples agree. A capture therefore shows the status as
+it stood at one time, and lags the core by up to four ``tck`` cycles, or five
+where a synchronizer takes the change an edge late. A
+capture that shows DONE 1, or RUNNING 0 after a run, also shows that run's
+FAIL and partition FAIL bits. This holds because every path into the
+synchronizers is bounded to one ``clk`` period, far below a ``tck`` period, so
+the ten synchronizers take one change of the word on the same ``tck`` edge or
+one edge apart, and a word mixed from before and after the change never
+stands for two samples.
 
 
 Where requests meet
@@ -668,15 +697,19 @@ Where requests meet
    * - Low and high words of different entries
      - A high-word write commits the low word last written to that partition,
        whatever its entry, so software writes an entry's low word just before
-       its high word. Reset clears the held low word. A read of a low word
-       returns the committed entry, not the held word.
+       its high word. Only a core reset clears the held low word, and BIST
+       leaves it as it was. A read of a low word returns the committed entry,
+       not the held word.
    * - APB while BIST runs
      - From the cycle in which a start is taken for its check until it is
        refused or every partition reports done, a partition ``CTRL`` write and
        any angle-table access end with PSLVERR and have no effect. A second
        start in that time is refused and sets REFUSED. Other reads, and writes
-       of engine registers, are served. The partitions discard and count any
-       records that arrive.
+       of engine registers, are served. Each partition keeps its
+       ``CTRL.ENABLE`` in effect until a start is accepted, so a refused start
+       loses no records. From the accepted start's ``mbist_start`` pulse until
+       it reports done, a partition holds itself disabled, and discards and
+       counts any records that arrive.
    * - APB and TAP starts together
      - Starts are checked one at a time. A start that arrives while another is
        being checked or BIST runs is refused. An APB start and a TAP start that
@@ -729,10 +762,19 @@ Where requests meet
        reset, except that an angle-table write may already be in the macro,
        which is not reset.
    * - An APB access just after ``rst_n``
-     - An access that starts within 4 ``pclk`` cycles after ``rst_n`` rises can
-       still end with PSLVERR. A later one is served. Where ``presetn`` is still
-       low when ``rst_n`` rises, the 4 cycles count from the rise of
-       ``presetn``.
+     - An access first sampled with PENABLE high within a window after
+       ``rst_n`` rises can still end with PSLVERR, and a later one is served.
+       With ``rst_n`` low for a time L, the window ends by the later of
+       6 ``clk`` + 6 ``pclk`` cycles - L and 6 ``clk`` + 3 ``pclk`` cycles after
+       the rise (8 ``clk`` cycles in place of 6 in the second term for the
+       speed grade), where 4 ``clk`` cycles fit in one ``pclk`` cycle, and
+       4 ``clk`` cycles later where they do not. At the specification's clocks
+       and the shortest ``rst_n`` that is 52.6 ns (5.3 ``pclk`` cycles) for
+       release 1.2 and 53.3 ns for the speed grade. Where ``presetn`` is low at
+       any time from the rise of ``rst_n`` to the end of the window, the window
+       ends 4 ``clk`` + 3 ``pclk`` cycles after the rise of ``presetn`` if
+       that is later. The specification's Resets section gives the
+       derivation.
    * - Power-on
      - Both resets are asserted from power-on and may be released in either
        order. ``clk`` runs from power-on and ``pclk`` may start later. The core
@@ -758,7 +800,7 @@ Where requests meet
      - START falls, a running BIST goes on, and no BIST is started.
    * - ``rst_n`` during a stream transfer
      - ``s_col_tready`` and ``m_rec_tvalid`` fall on a ``clk`` edge, no later
-       than the fourth edge at which ``rst_n`` is low, and before the logic
+       than the fifth edge at which ``rst_n`` is low, and before the logic
        behind them is reset. Beats already taken and records in flight
        are lost, and a record on ``m_rec`` can end without TLAST. The rest of a
        column that the source sends after the reset is discarded as a length

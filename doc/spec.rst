@@ -619,10 +619,13 @@ Minimum lengths
    * - ``trst_n``
      - 2 ``tck`` cycles (40 ns)
      - The TAP's flops are reset asynchronously. The two-flop synchronizers
-       that bring the BIST status into ``tck`` have no reset and are refreshed
-       in two edges, so with ``tck`` running every register that the TAP can
-       capture holds a defined value when the TAP leaves reset. Five ``tck``
-       edges with TMS high reach the same TAP state without ``trst_n``.
+       that bring the BIST status into ``tck``, and the two registers that
+       take the word once two samples agree, have no reset. With a steady
+       status they hold it four edges after ``tck`` starts, and the TAP needs
+       four edges from Test-Logic-Reset to its first capture, so every
+       register that the TAP can capture holds a defined value by then. Five
+       ``tck`` edges with TMS high reach the same TAP state without
+       ``trst_n``.
 
 The lengths assume ``pclk`` at 100 MHz. A slower ``pclk`` needs ``rst_n`` held
 for one ``pclk`` period plus two ``clk`` cycles.
@@ -645,12 +648,12 @@ A reset of one domain alone
        first beats, is taken as a new record with an early TLAST, and is
        discarded and counted as a length error. The APB side is not reset. It
        ends every access with PSLVERR while it sees the core in reset, and an
-       access that starts (PSEL rises) within 4 ``pclk`` cycles after ``rst_n`` rises can
-       still end with PSLVERR (the last such answer comes up to 5 ``pclk``
-       cycles after the rise). Where ``presetn`` is still low when ``rst_n``
-       rises, as at a power-on that releases the core first, the core side
-       holds ``blocked`` until its copy of ``presetn`` is high, and those
-       cycles then count from the rise of ``presetn``. The TAP is not reset, and a
+       access first sampled with PENABLE high in a window after ``rst_n``
+       rises can still end with PSLVERR (below). Where ``presetn`` is low at
+       any time in that window, as at a power-on that releases the core
+       first, the core side holds ``blocked`` until its copy of ``presetn`` is
+       high, and the window then ends up to 4 ``clk`` + 3 ``pclk`` cycles
+       after the rise of ``presetn``. The TAP is not reset, and a
        BIST START level that is already high when the core leaves reset does
        not start BIST. A running BIST is abandoned, so the macros hold no valid
        data and the angle tables must be reloaded.
@@ -677,6 +680,35 @@ A reset of one domain alone
      - The TAP goes to Test-Logic-Reset and its instruction to IDCODE, and the
        START level falls. A running BIST goes on, and a TAP reset never starts
        one. The core and the APB side are undisturbed.
+
+After ``rst_n`` rises, the APB side answers with PSLVERR until it sees
+``blocked`` fall. We bound that from worst-case edge counts, with every
+two-flop synchronizer taking its third edge, for ``rst_n`` low for a time L,
+a ``clk`` period T and a ``pclk`` period P:
+
+* The bridge takes the core reset, and raises ``blocked``, by the sixth
+  ``clk`` edge after ``rst_n`` falls (three in the synchronizer, two in the
+  reset pipeline and the bridge's own).
+* ``blocked`` reaches the APB side by the third ``pclk`` edge after that, and
+  comes back by the third ``clk`` edge after that one.
+* ``blocked`` falls at the next ``clk`` edge, or at the sixth ``clk`` edge
+  after ``rst_n`` rises if that is later.
+* The APB side's synchronizer takes the fall by the third ``pclk`` edge after
+  it. An access first sampled with PENABLE high at that edge or before is
+  answered with PSLVERR in the next ``pclk`` cycle.
+
+Where the round trip's ``clk`` part (four edges) fits in one ``pclk`` period,
+the last edge with PSLVERR therefore comes at most 6T + 6P - L or 6T + 3P
+after ``rst_n`` rises, whichever is later, and 4T later where it does not
+fit. At the specification's clocks and the shortest reset (11.85 ns) that is
+4.44 + 60 - 11.85 = 52.6 ns, and the transfer ends within 62.6 ns
+(6.3 ``pclk`` cycles). A reset of 3P or longer brings it down to 34.4 ns. A
+simulation, which takes every synchronizer at its second edge, sees less
+(4.3 ``pclk`` cycles in *Design review*, Review of the bridge's power-on fix,
+row N4). Where ``presetn`` is low at any time in the window, ``blocked`` falls
+only once the core side's copy of ``presetn`` is high, at most 4T after the
+rise of ``presetn``, and the window ends up to 3P after that if that is
+later.
 
 
 Scan and stagger groups
@@ -738,8 +770,11 @@ idle and every partition reads ``ENABLE`` = 0 and ``DRAINED`` = 1. The top reads
 each partition's ``STATUS`` over its configuration port and then pulses
 ``mbist_start`` to all six. From the cycle in which a start is taken for this
 check until the start is refused or every partition reports done, partition
-``CTRL`` writes and all angle-table accesses are refused, and each partition holds itself disabled
-whatever ``CTRL`` says. BIST leaves every macro holding zeros, so software
+``CTRL`` writes and all angle-table accesses are refused. Each partition keeps
+its ``CTRL.ENABLE`` in effect until a start is accepted, so a refused start
+loses no records. From the accepted start's ``mbist_start`` pulse until it
+reports done, each partition holds itself disabled whatever ``CTRL`` says, and
+discards and counts the records that arrive. BIST leaves every macro holding zeros, so software
 reloads the angle tables afterwards. The BIST run passes in simulation on the
 final netlist.
 
@@ -1354,7 +1389,8 @@ reset only if it lasts longer than one ``pclk`` period (10 ns) after the cycle
 that the ``clk`` synchronizer can lose. Without the stretch that is
 (16 - 1) x 666.7 ps = 10.0 ns, with no margin, and with it (16 - 1 + 2) x
 666.7 ps = 11.33 ns, which leaves 1.33 ns (1.x left 1.1 ns). A slower
-``pclk`` needs ``rst_n`` held for one ``pclk`` period and at least 16 cycles.
+``pclk`` needs ``rst_n`` held for the longer of one ``pclk`` period and 16
+``clk`` cycles.
 The minimums of ``presetn`` (4 ``pclk`` cycles) and ``trst_n`` (2 ``tck``
 cycles) are those of 1.x.
 
