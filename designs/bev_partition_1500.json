@@ -53,8 +53,8 @@
       "rtl_1500/bev_rec_merge.sv",
       "rtl_1500/bev_apb_bridge.sv",
       "rtl_1500/bev_regs.sv",
-      "rtl/bev_mbist_ctrl.sv",
-      "rtl/bev_tap.sv",
+      "rtl_1500/bev_mbist_ctrl.sv",
+      "rtl_1500/bev_tap.sv",
       "rtl_1500/bev_reset_ctrl.sv",
       "rtl_1500/bev_pool.sv",
       "build/grade_1500/src/tb/bev_tb.sv"
