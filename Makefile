@@ -27,6 +27,7 @@ include tests/power_on.mk
 include tests/mutant_proofs/partition.mk
 include tests/mutant_proofs/top.mk
 include tests/grade_1500/checks.mk
+include tests/mbist_status/status.mk
 include checks.mk
 include checks/targets.mk
 include checks/timing.mk
@@ -167,7 +168,7 @@ reset-xprop-gates:
 # once. The routed top's equivalence runs last, alone, and writes its netlist
 # from the routed database itself.
 ci-sources: model-check cases-check design-check mutants coverage power-on power-on-frozen \
-  release-inputs-check release-inputs-fault grade-checks grade-checks-fault
+  release-inputs-check release-inputs-fault grade-checks grade-checks-fault mbist-status mbist-status-fault
 
 CI_BESIDE_TOP := floorplan-check early equiv-partition equiv-fault
 
