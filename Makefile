@@ -119,16 +119,59 @@ PARTITION_FINAL_REPORT := $(PARTITION_WORK)/logs/asap7/$(PARTITION)/base/6_repor
 # extraction (flow/bev_pool/final_timing.tcl), not from the flow's report.
 POOL_FINAL_REPORT = $(POOL_FINAL_TIMING)
 
+# Routed top before its ECO
+# CI routes the speed grade's top only to its filler stage, so its routed
+# slack comes from the ECO's own timing script run on that database:
+# OpenROAD's extraction, as sign-off extracts, with propagated clocks, in
+# func and shift at SS, TT and FF. The report is copied out only once both
+# modes are in.
+POOL_ROUTED_TIMING := $(POOL_REPORTS)/routed_timing.rpt
+
+$(POOL_ROUTED_TIMING): $(call on_build,$(POOL_RESULTS)/5_3_fillcell.odb)
+	@mkdir -p $(POOL_ORFS_REPORTS) $(POOL_REPORTS)
+	rm -f $@ $(POOL_ORFS_REPORTS)/5_4_eco_timing_routed.rpt
+	$(call pool_eco_timing,5_3_fillcell.odb,routed,func,$(POOL_FUNC_SDC))
+	$(call pool_eco_timing,5_3_fillcell.odb,routed,shift,$(POOL_SHIFT_SDC),$(POOL_ECO_BEFORE_SPEF))
+	cp $(POOL_ORFS_REPORTS)/5_4_eco_timing_routed.rpt $@
+	@cat $@
+
+.PHONY: routed-timing-pool
+routed-timing-pool: $(POOL_ROUTED_TIMING)
+
+ifeq ($(GRADE),1500)
+stage-slack: $(call on_build,views-partition $(POOL_ROUTED_TIMING))
+	@status=0; \
+	  bash checks/stage_slack.sh $(PARTITION)$(GRADE_SUFFIX) routed $(PARTITION_FINAL_REPORT) || status=1; \
+	  bash checks/stage_slack.sh $(POOL)$(GRADE_SUFFIX) routed $(POOL_ROUTED_TIMING) || status=1; \
+	  exit $$status
+else
 stage-slack: $(call on_build,views-partition final-pool final-eco1)
 	bash checks/stage_slack.sh bev_partition routed $(PARTITION_FINAL_REPORT)
 	bash checks/stage_slack.sh bev_pool routed $(POOL_FINAL_REPORT)
 	bash checks/stage_slack.sh $(ECO1) routed $(ECO1_FINAL_TIMING)
+endif
 
 # Violations that the detailed router left, against the open items
+ifeq ($(GRADE),1500)
+route-drc: $(call on_build,views-partition route-pool)
+	@status=0; \
+	  bash checks/route_drc.sh $(PARTITION)$(GRADE_SUFFIX) $(PARTITION_ORFS_REPORTS)/5_route_drc.rpt || status=1; \
+	  bash checks/route_drc.sh $(POOL)$(GRADE_SUFFIX) $(POOL_ORFS_REPORTS)/5_route_drc.rpt || status=1; \
+	  exit $$status
+else
 route-drc: $(call on_build,views-partition final-pool final-eco1)
 	bash checks/route_drc.sh bev_partition $(PARTITION_ORFS_REPORTS)/5_route_drc.rpt
 	bash checks/route_drc.sh bev_pool $(POOL_ORFS_REPORTS)/5_route_drc.rpt
 	bash checks/route_drc.sh $(ECO1) $(ECO1_REPORTS)/5_route_drc.rpt
+endif
+
+# Both checks again on copies of the routed partition's and top's reports,
+# each made worse in one way, where they must fail
+.PHONY: routed-checks-fault
+routed-checks-fault: $(call on_build,views-partition $(POOL_ROUTED_TIMING))
+	@bash checks/routed_fault.sh $(CHECK_OUT)/routed_fault \
+	  $(PARTITION)$(GRADE_SUFFIX) $(PARTITION_FINAL_REPORT) \
+	  $(POOL)$(GRADE_SUFFIX) $(POOL_ROUTED_TIMING) $(POOL_ORFS_REPORTS)/5_route_drc.rpt
 
 # Targets that sign-off does not measure, on the routed levels
 targets: $(call on_build,views-partition $(CHECK_TOP_BUILT))
@@ -163,6 +206,9 @@ reset-xprop-gates:
 # another (-j1), since several of them call make again on the same stage
 # stamps. Beside the top's tree and routing run the checks of the placed
 # levels and of the routed partition, and the mutant proofs, at low priority.
+# The top's routed timing follows its route, and then the slack and router
+# checks of both routed levels with their fault runs. The top's ECO and final
+# stage are left out, since they would take CI past its half hour.
 # A make that runs beside another one that builds takes the build as it
 # stands (CHECKS_ON_BUILT=1), so that no two makes check the same stamps at
 # once. The routed top's equivalence runs last, alone, and writes its netlist
@@ -185,7 +231,8 @@ ci-mutant-proofs:
 	nice -n 10 $(MAKE) --no-print-directory -j2 -k --output-sync=target mutant-proofs mutant-proofs-fault
 
 ci-top:
-	$(MAKE) --no-print-directory -j1 GRADE=1500 route-pool
+	$(MAKE) --no-print-directory -j1 GRADE=1500 route-pool routed-timing-pool
+	$(MAKE) --no-print-directory -j1 -k GRADE=1500 CHECKS_ON_BUILT=1 stage-slack route-drc routed-checks-fault
 
 ci:
 	@mkdir -p $(CHECK_OUT)

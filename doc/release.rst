@@ -93,9 +93,16 @@ empty ``HOME``, against 36 min 12 s for ``f84ee16`` (``runs/ci-time-1.rst``).
 The top's routed ECO now extracts each of its databases once and leaves its
 last timing report to run beside the final stage, and ECO 1 and the checks of
 its netlists start from each top's final netlist, before its GDS and
-parasitics. Every layout, SPEF and GDS that CI builds is the same as the
-release run's, and no check was dropped or narrowed. CI also runs the mutant
-proofs and their fault runs.
+parasitics. At that commit every layout, SPEF and GDS that CI built was the
+same as the release run's, and no check was dropped or narrowed. CI also runs
+the mutant proofs and their fault runs.
+
+From ``ecbf35c`` on, CI builds the speed grade instead of release 1.2's
+layouts, which the input lists hold, so none of the checks on those layouts
+runs in CI: ECO 1, the tops' final stages, the scan shift, BIST and reset
+simulations on the netlists, the targets, flat timing and the edge offsets.
+CI checks the routed slack and the router's violations of the speed grade's
+partition and of its top as routed before the ECO (``runs/ci-slack-1.rst``).
 
 Open items of 1.2
 -----------------

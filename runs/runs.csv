@@ -123,3 +123,6 @@ bev_pool_1500-trial-3,"placement, speed grade's RTL",-128.4,-132.8,2.9,,not rout
 bev_pool_1500-trial-4,"placement, record_enable",-22.7,-81.8,8.8,,not routed,10621.2
 bev_pool_1500-trial-4,"routed ECO, router's timing on its extraction",-37.8,,-6.9,,0,
 partition_1500-record-1,"whole sign-off, SIGNOFF PASS (--record)",15.3,0.0,5.9,,0,8803.5
+partition_1500-ci-1,"routed, final report on the router's extraction (d53e833)",10.6,0.0,1.8,,0,8913.4
+bev_pool_1500-ci-1,"placement (d53e833)",-5.4,-5.4,4.9,,not routed,10575.5
+bev_pool_1500-ci-1,"routed to filler cells before the ECO, OpenROAD's extraction",-41.5,,-4.5,,1,
