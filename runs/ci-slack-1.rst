@@ -21,10 +21,10 @@ stage stay out, and no timing of the routed top existed in CI. We now run the
 ECO's own timing script on the routed database (``make
 1500-routed-timing-pool``). It extracts the wires with OpenROAD as sign-off
 does, sets the clocks propagated and reports setup and hold in func and shift
-at SS, TT and FF, with the count of failing ends. The ECO reports the same
-figures for the same database as its "before" column. On this clone the step
-took 110 s, most of it extraction, and it runs beside the mutant proofs, which
-stay the longest path.
+at SS, TT and FF, with the count of failing ends. It is the timing that the
+ECO itself runs on that database before it edits anything. On this clone the
+step took 110 s, most of it extraction, and it runs beside the mutant proofs,
+which stay the longest path.
 
 What the checks do
 ------------------
@@ -93,11 +93,57 @@ ahead of the register from which the port budgets count, and 5 ends from
 misses are ``u_part0``'s column pins. In shift the misses are the APB
 bridge's pclk registers, which take data from clk's registers while pclk's
 registers clock 140.4 ps later at SS, and the chain inputs into ``u_part2``
-and ``u_part5``. These are the ends that the ECO repairs, and CI does not run
-it. The router left one violation on M7 where the riser of group 0's clock
-spine crosses ``u_part0``, a wide-rule wire in a place where the router finds
-more nets than tracks. No trial had recorded the route before the ECO, so
-this is its first record.
+and ``u_part5``. The ECO works on such ends (the rows give what it left in
+bev_pool_1500-trial-4), and CI does not run it. The router left one
+violation on M7 where the riser of group 0's clock spine crosses
+``u_part0``, a wide-rule wire in a place where the router finds more nets
+than tracks. The trial records give no count of the router's violations
+before the ECO, so it is not known whether earlier layouts of the top had it.
+
+CI's time
+---------
+
+``.ci/run`` ran whole on a clean clone of ``1228b90`` with an empty
+``build/`` (run ci-1228b90), while other runs loaded the machine: the
+1-minute load average over the run was 22.6 on 15 cores (2.2 to 43.3,
+sampled every 30 s, CI's own work included). It failed after 2,027 s (33 min
+47 s), on two faults that this change does not touch:
+
+* The check of the design lists failed: ``designs/bev_partition_1500.json``
+  reads ``rtl/bev_mbist_ctrl.sv`` and ``rtl/bev_tap.sv``, whose speed-grade
+  versions ``d53e833`` put into ``rtl_1500/``. It fails the same way on
+  ``d53e833``, whose design lists and sources are those of ``1228b90``.
+* Mutant 11's proof and its fault run reached their 900 s limit under the
+  load, as the release notes warn that they can.
+
+The routed top's equivalence, CI's last step, did not start once the mutant
+proofs had failed. Run alone afterwards on the same build it passed in 19 s.
+The slack and router checks and their fault runs passed, with every figure
+and the router's one violation as in bev_pool_1500-ci-1 and
+partition_1500-ci-1, so the pinned flow repeated them exactly.
+
+Minutes from the start, from the build folder's dates:
+
+==============================================  =======
+Step done                                       Minutes
+==============================================  =======
+Partition synthesized                           0.5
+Partition placed                                1.3
+Partition routed, final DEF, views              3.5
+Top synthesized                                 4.5
+Top placed                                      6.5
+Top's tree and shift hold step                  12.3
+Top's global route                              16.2
+Top's detailed route and filler                 17.9
+Top's routed timing                             20.4
+Slack and router checks with their fault runs   20.5
+End, after the mutant proofs' time-outs         33.8
+==============================================  =======
+
+Every layout step took about twice its idle time (ci-fc9567a). The routed
+timing took 2.5 minutes here and 110 s on a lighter load, and it ends before
+the mutant proofs, which stay the longest path. CI has not been timed on an
+idle machine with this change, and under this load it ran past its half hour.
 
 Not gated by CI
 ---------------
