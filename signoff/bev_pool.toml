@@ -25,3 +25,9 @@ sdc = ["constraints/bev_pool.shift.sdc"]
 top = "bev_tb"
 files = ["tb/bev_tb.sv"]
 plusargs = ["+test=bist_faults +stuck_cells"]
+
+# Memory BIST status into the TAP
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_mbist_ctrl.done", "u_mbist_ctrl.fail", "u_mbist_ctrl.fail_vector", "u_mbist_ctrl.refused", "u_mbist_ctrl.running"]
+reason = "ten independent two-flop synchronizers (bev_sync) into tck, whose outputs the MBIST data register captures directly; bits of one change of the word can resolve one tck edge apart, so a capture can mix the status before a change with the status after it, the fault that ECO 2 mends"

@@ -66,11 +66,13 @@ reason = "a stage holds its main register only while the registered col_tready o
 # pclk, tck and clk are asynchronous to one another. The APB bridge crosses
 # by a four-phase handshake whose request and acknowledge pass two-flop
 # synchronizers, and its held address, data and result are taken only once
-# the synchronized request or acknowledge says they are stable.
+# the synchronized request or acknowledge says they are stable. The BIST
+# status into the TAP stands in the top's own settings, as in release
+# 1.2's.
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_apb_bridge.ack", "u_apb_bridge.blocked", "u_apb_bridge.flush", "u_apb_bridge.flush_done", "u_apb_bridge.req", "u_apb_bridge.u_ack_sync.q[0]", "u_mbist_ctrl.done", "u_mbist_ctrl.fail", "u_mbist_ctrl.fail_vector", "u_mbist_ctrl.refused", "u_mbist_ctrl.running", "u_tap.mbist_start"]
-reason = "two-flop synchronizers (bev_sync): the bridge's request, acknowledge, flush after presetn and core-in-reset flag, the BIST status into the TAP and the TAP's BIST start level into the core"
+from = ["u_apb_bridge.ack", "u_apb_bridge.blocked", "u_apb_bridge.flush", "u_apb_bridge.flush_done", "u_apb_bridge.req", "u_apb_bridge.u_ack_sync.q[0]", "u_tap.mbist_start"]
+reason = "two-flop synchronizers (bev_sync): the bridge's request, acknowledge, flush after presetn and core-in-reset flag, and the TAP's BIST start level into the core"
 
 [[crossing]]
 scheme = "reset"

@@ -26,6 +26,12 @@ from = ["presetn"]
 to = ["u_apb_bridge.u_preset_core_sync.meta"]
 reason = "presetn reaches the core side only through its two-flop synchronizer on clk (bev_sync), whose output gates the taking of requests and the clearing of blocked"
 
+# Memory BIST status into the TAP, as in release 1.0
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_mbist_ctrl.done", "u_mbist_ctrl.fail", "u_mbist_ctrl.fail_vector", "u_mbist_ctrl.refused", "u_mbist_ctrl.running"]
+reason = "ten independent two-flop synchronizers (bev_sync) into tck, whose outputs the MBIST data register captures directly; bits of one change of the word can resolve one tck edge apart, so a capture can mix the status before a change with the status after it, the fault that ECO 2 mends"
+
 # Release 1.0's final layout, which the ECO may change only beside the bridge
 [frozen]
 start = "$build/bev_pool/final/bev_pool.def"
