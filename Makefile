@@ -22,7 +22,19 @@ else ifneq ($(GRADE),)
 endif
 
 include flow.mk
+# The checks take ECO 2's top unless CHECK_TOP names another. eco.mk knows
+# release 1.0's and 1.1's tops only, so it reads ECO 1's in place of ECO 2's,
+# and eco2.mk sets ECO 2's after it.
+CHECK_TOP ?= bev_pool_eco2
+ifeq ($(filter $(CHECK_TOP),bev_pool_eco2 bev_pool_eco1 bev_pool),)
+  $(error CHECK_TOP must be bev_pool_eco2, bev_pool_eco1 or bev_pool)
+endif
+ifeq ($(CHECK_TOP),bev_pool_eco2)
+  override CHECK_TOP := bev_pool_eco1
+  CHECK_TOP_ECO2 := 1
+endif
 include eco.mk
+include eco2.mk
 include tests/power_on.mk
 include tests/mutant_proofs/partition.mk
 include tests/mutant_proofs/top.mk
@@ -45,8 +57,8 @@ endif
 
 SIGNOFF := signoff
 LEVELS := bev_partition bev_pool
-# Release 1.1 signs off the partition and the top after ECO 1
-RELEASE_LEVELS := bev_partition bev_pool_eco1
+# The release signs off the partition and the top after ECO 2
+RELEASE_LEVELS := bev_partition $(ECO2)
 # The 1.5 GHz speed grade
 GRADE_LEVELS := bev_partition_1500 bev_pool_1500
 CHECK_OUT := build/checks
@@ -67,14 +79,14 @@ bench:
 	bash tb/run.sh build/bench
 
 # Sign-off checks that need only the sources
-design-check: eco-sources
+design-check: eco-sources eco2-sources
 	@$(MAKE) --no-print-directory GRADE=1500 grade-sources
-	@for level in $(sort $(LEVELS) $(RELEASE_LEVELS) $(GRADE_LEVELS)); do \
+	@for level in $(sort $(LEVELS) $(ECO1) $(RELEASE_LEVELS) $(GRADE_LEVELS)); do \
 	  $(SIGNOFF) run signoff/$$level.toml --only lock,design,bench --out $(CHECK_OUT)/$$level.design || exit 1; \
 	done
 
-mutants: eco-sources
-	$(SIGNOFF) run signoff/$(ECO1).toml --only mutants --out $(CHECK_OUT)/$(ECO1).mutants
+mutants: eco2-sources
+	$(SIGNOFF) run signoff/$(ECO2).toml --only mutants --out $(CHECK_OUT)/$(ECO2).mutants
 
 # Proofs that the mutants the bench leaves alive change no port, each also
 # run on a change that does and must fail there
@@ -145,10 +157,11 @@ stage-slack: $(call on_build,views-partition $(POOL_ROUTED_TIMING))
 	  bash checks/stage_slack.sh $(POOL)$(GRADE_SUFFIX) routed $(POOL_ROUTED_TIMING) || status=1; \
 	  exit $$status
 else
-stage-slack: $(call on_build,views-partition final-pool final-eco1)
+stage-slack: $(call on_build,views-partition final-pool final-eco1 final-eco2)
 	bash checks/stage_slack.sh bev_partition routed $(PARTITION_FINAL_REPORT)
 	bash checks/stage_slack.sh bev_pool routed $(POOL_FINAL_REPORT)
 	bash checks/stage_slack.sh $(ECO1) routed $(ECO1_FINAL_TIMING)
+	bash checks/stage_slack.sh $(ECO2) routed $(ECO2_FINAL_TIMING)
 endif
 
 # Violations that the detailed router left, against the open items
@@ -159,10 +172,11 @@ route-drc: $(call on_build,views-partition route-pool)
 	  bash checks/route_drc.sh $(POOL)$(GRADE_SUFFIX) $(POOL_ORFS_REPORTS)/5_route_drc.rpt || status=1; \
 	  exit $$status
 else
-route-drc: $(call on_build,views-partition final-pool final-eco1)
+route-drc: $(call on_build,views-partition final-pool final-eco1 final-eco2)
 	bash checks/route_drc.sh bev_partition $(PARTITION_ORFS_REPORTS)/5_route_drc.rpt
 	bash checks/route_drc.sh bev_pool $(POOL_ORFS_REPORTS)/5_route_drc.rpt
 	bash checks/route_drc.sh $(ECO1) $(ECO1_REPORTS)/5_route_drc.rpt
+	bash checks/route_drc.sh $(ECO2) $(ECO2_REPORTS)/5_route_drc.rpt
 endif
 
 # Both checks again on copies of the routed partition's and top's reports,
@@ -183,7 +197,7 @@ flat-checks: $(call on_build,views-partition $(CHECK_TOP_BUILT))
 	@bash checks/open_item.sh edge-offsets-$(CHECK_TOP) $(CHECK_OUT)/edge_offsets.log '^OFFSETS FAIL' $(MAKE) --no-print-directory edge-offsets
 
 # Coverage of lines and branches at both levels, from RTL freeze on
-coverage: eco-sources
+coverage: eco2-sources
 	@for level in $(RELEASE_LEVELS); do \
 	  $(SIGNOFF) run signoff/$$level.toml --only coverage --out $(CHECK_OUT)/$$level.coverage || exit 1; \
 	done
@@ -244,26 +258,41 @@ ci:
 	  test $$sources_status -eq 0 && test $$layout -eq 0
 
 # Whole sign-off of the released levels, the partition first and then the top
-# after ECO 1, and the project's own checks on them.
+# after ECO 2, and the project's own checks on them.
 # SIGNOFF_WHOLE_FLAGS=--release applies the release bars to both whole runs.
 SIGNOFF_WHOLE_FLAGS ?=
-signoff: views-partition final-eco1
+CHECK_RELEASE := CHECK_TOP=$(ECO2) CHECK_POOL_NETLIST=build/$(ECO2)/final/$(POOL).v \
+  CHECK_POOL_CHAINS=build/$(ECO2)/scan/$(POOL)_scan_chains.txt
+signoff: views-partition final-eco2
 	$(SIGNOFF) run signoff/bev_partition.toml $(SIGNOFF_WHOLE_FLAGS) --out build/signoff/bev_partition
-	$(SIGNOFF) run signoff/$(ECO1).toml $(SIGNOFF_WHOLE_FLAGS) --out build/signoff/$(ECO1)
+	$(SIGNOFF) run signoff/$(ECO2).toml $(SIGNOFF_WHOLE_FLAGS) --out build/signoff/$(ECO2)
 	$(SIGNOFF) run signoff/bev_partition_shift.toml --only power,ir --out build/signoff/bev_partition_shift
-	$(SIGNOFF) run signoff/$(ECO1)_shift.toml --only power,ir --out build/signoff/$(ECO1)_shift
-	$(MAKE) CHECK_TOP=$(ECO1) final-sims
-	$(MAKE) CHECK_TOP=$(ECO1) flat-timing
-	$(MAKE) CHECK_TOP=$(ECO1) edge-offsets
-	$(MAKE) CHECK_TOP=$(ECO1) targets
+	$(SIGNOFF) run signoff/$(ECO2)_shift.toml --only power,ir --out build/signoff/$(ECO2)_shift
+	$(MAKE) $(CHECK_RELEASE) final-sims
+	$(MAKE) $(CHECK_RELEASE) flat-timing
+	$(MAKE) $(CHECK_RELEASE) edge-offsets
+	$(MAKE) $(CHECK_RELEASE) targets
 	$(MAKE) floorplan-check
 	$(MAKE) power-on
 	$(MAKE) power-on-frozen
 	$(MAKE) supply-currents-fault
 
-# Release 1.0's top, as it was signed off, with the project's checks on it
+# Release 1.2's top after ECO 1, as it was signed off, with the project's
+# checks on it
 # The checks' netlist and chain file are named here, because this make
-# exports the ECO top's defaults and a sub-make would keep them.
+# exports the default top's and a sub-make would keep them.
+CHECK_RELEASE_1.2 := CHECK_TOP=$(ECO1) CHECK_POOL_NETLIST=build/$(ECO1)/final/$(POOL).v \
+  CHECK_POOL_CHAINS=build/$(ECO1)/scan/$(POOL)_scan_chains.txt
+.PHONY: signoff-release-1.2
+signoff-release-1.2: views-partition final-eco1
+	$(SIGNOFF) run signoff/$(ECO1).toml $(SIGNOFF_WHOLE_FLAGS) --out build/signoff/$(ECO1)
+	$(SIGNOFF) run signoff/$(ECO1)_shift.toml --only power,ir --out build/signoff/$(ECO1)_shift
+	$(MAKE) $(CHECK_RELEASE_1.2) final-sims
+	$(MAKE) $(CHECK_RELEASE_1.2) flat-timing
+	$(MAKE) $(CHECK_RELEASE_1.2) edge-offsets
+	$(MAKE) $(CHECK_RELEASE_1.2) targets
+
+# Release 1.0's top, as it was signed off, with the project's checks on it
 CHECK_RELEASE_1.0 := CHECK_TOP=$(POOL) CHECK_POOL_NETLIST=build/$(POOL)/final/$(POOL).v \
   CHECK_POOL_CHAINS=build/$(POOL)/scan/$(POOL)_scan_chains.txt
 .PHONY: signoff-release-1.0

@@ -176,8 +176,8 @@ $(PARTITION_HANDOFF)/manifest.txt: $(PARTITION_STAMPS)/handoff
 # tester's clocks, and its SDC is handed over for that. The SPEF holds the
 # top's nets, and each partition instance takes the partition's own SPEF.
 # The final folder, the results folder of the final database and the func
-# SDC are those of the top that CHECK_TOP names, release 1.1's after ECO 1
-# by default.
+# SDC are those of the top that CHECK_TOP names, the top after ECO 2 by
+# default.
 HANDOFF_POOL_FINAL ?= $(CHECK_TOP_FINAL)
 HANDOFF_POOL_RESULTS ?= build/$(CHECK_TOP)/orfs/results/asap7/$(POOL)/base
 HANDOFF_POOL_FUNC_SDC ?= $(CHECK_TOP_SDC_func)

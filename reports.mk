@@ -12,7 +12,7 @@ REPORTS_BIST ?= build/checks/bist_gates_final
 REPORTS_BIST_FAULT ?= build/checks/bist_gates_final_stuck_bit
 # The run's name, for the excerpts' source line (optional)
 REPORTS_RUN ?=
-# The top's sign-off folder: release 1.1's top after ECO 1
+# The top's sign-off folder: that of the top that CHECK_TOP names, ECO 2's by default
 REPORTS_TOP_RUN ?= $(CHECK_TOP)
 
 .PHONY: reports
