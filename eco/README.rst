@@ -84,3 +84,94 @@ routes those nets with the ECO's others. The frozen table lists both cells
 with this reason, and they count against the goal on removed cells.
 ``runs/bev_pool-eco1-2.rst`` records the trial that chose them and the
 result.
+
+ECO 2: the memory BIST status mend
+==================================
+
+ECO 2 carries two mends of the BIST control and its TAP crossing
+(``eco2-rtl.patch``) into release 1.2's final top, which is release 1.0's
+top after ECO 1. Release 1.2's RTL, bench, constraints, layout scripts and
+ECO 1 stay as they are, so ``make`` still rebuilds ECO 1's database and
+signs off release 1.2's top (``make signoff-release-1.2``).
+
+The faults
+----------
+
+REFUSED should show whether the last start from either port was refused.
+In release 1.2 a start that arrives while an earlier start is checked sets
+REFUSED, but the end of that check then writes REFUSED from the check's own
+result, so a passing check clears it and the refused start leaves no trace.
+The BIST control now keeps ``refused_in_check`` (``clk``), set when a start
+meets a check and cleared when a start is taken, and the end of a check
+writes ``refused`` as the check's refusal or ``refused_in_check``.
+
+The ten status bits cross into ``tck`` through ten two-flop synchronizers,
+and release 1.2's MBIST data register captures their outputs directly. Bits
+of one change of the status word can resolve one ``tck`` edge apart, so a
+capture can show a word mixed from before and after the change (DONE 1 with
+the FAIL bits of the run before, say). The TAP now keeps the synchronized
+word in ``status_last[9:0]`` and loads ``status_seen[9:0]`` only when two
+successive samples agree, and Capture-DR takes ``status_seen``. The
+interface description's sections Engine registers and Test access port give
+the behaviour.
+
+Files
+-----
+
+==========================  =====================================================
+File                        Contents
+==========================  =====================================================
+``eco2-rtl.patch``          The mends of ``bev_mbist_ctrl`` and ``bev_tap``,
+                            applied after ``rtl.patch``
+``eco2_cones.py``           ``cones.py`` with one rule more: a register whose
+                            new cone reads a register that the release lacks
+                            counts as changed
+``eco2_edits.tcl``          Joins the edits of both scopes for ``eco1.tcl``,
+                            and names registers by instance where a tie cell
+                            shares their name
+==========================  =====================================================
+
+``eco2.mk`` holds the stages: ``eco2-sources`` (the copy of ``rtl/`` and
+``tb/`` with ``rtl.patch``, ``eco2-rtl.patch`` and ``tb.patch`` in
+``build/bev_pool_eco2/src``), ``synth-eco2`` (synthesis as for 1.0's top,
+with ECO 1's constraints, since the mend adds no port or crossing),
+``eco2-edit`` (the edits on ECO 1's final database, made by ``eco1.tcl``)
+and ``final-eco2`` (GDS, parasitics, final timing and ``touched.rpt``
+against ECO 1's final DEF). Sign-off takes ``signoff/bev_pool_eco2.toml``,
+whose ``[frozen]`` table holds the top to ECO 1's final layout.
+
+The edits
+---------
+
+``cones.py`` compares the registers of ``u_mbist_ctrl.`` and ``u_tap.`` in
+ECO 1's synthesized netlist and ECO 2's, one scope a run. The TAP's ten
+``dr_shift[1]`` to ``dr_shift[10]`` change and its 20 status registers are
+new. In the BIST control ``refused_in_check`` is new, and ``refused``
+changes, but its cone has 27 leaves and is compared on random vectors, and
+it reads ``refused_in_check`` only where the check passes, which takes 18
+partition status bits at one value each. Its 8,192 vectors missed that, so
+``eco2_cones.py`` counts a register as changed when its new cone reads a new
+register. Sign-off's equivalence of the final netlist with ECO 2's synthesized
+one is what shows the edits whole.
+
+``eco1.tcl`` finds a register by its name without the cell suffix, and keeps
+the last instance of a name. The layout flow's tie repair names the tie cell
+of an asynchronous register's set or reset after the register
+(``u_tap.state[3]$_DFF_PN1__26`` beside ``u_tap.state[3]$_DFF_PN1_``), so
+three of the TAP's registers share their name. ``eco2_edits.tcl`` gives the cones' leaves on such registers as
+pins of the register's instance. It also clocks each new TAP register from
+the clock net of its own bit's synchronizer flop, which launches into it,
+so that the new hold paths start and end on one clock leaf. ``cones.py``
+would have taken ``u_tap.state[3]``, one of the names that a tie cell shares.
+
+The output nets of the new registers take their names from ``eco1.tcl``
+and so begin with ``eco1_`` (``eco1_u_tap_status_seen_0__QN``, say).
+``refused_in_check`` is a plain flop, as ECO 1's two synchronizer flops are,
+and stays off the scan chains, which the ECO leaves as they were. The TAP is
+off the chains by design.
+
+On the development build the ECO added 137 cells (116 logic cells and the 21
+registers) and removed 37, moved or resized none, and 309 nets were
+rerouted (run bev_pool_eco2-goals-1), with no violation left. The sign-off
+slack stayed at ECO 1's figures in both modes (run bev_pool_eco2-early-1). ``runs/bev_pool-eco2-1.rst``
+records the build and its checks.

@@ -126,3 +126,5 @@ partition_1500-record-1,"whole sign-off, SIGNOFF PASS (--record)",15.3,0.0,5.9,,
 partition_1500-ci-1,"routed, final report on the router's extraction (d53e833)",10.6,0.0,1.8,,0,8913.4
 bev_pool_1500-ci-1,"placement (d53e833)",-5.4,-5.4,4.9,,not routed,10575.5
 bev_pool_1500-ci-1,"routed to filler cells before the ECO, OpenROAD's extraction",-41.5,,-4.5,,1,
+bev_pool-eco2-1,ECO 2 on release 1.2's final top,14.8,,7.9,,0,12243.1
+bev_pool_eco2-early-1,"sign-off groups frozen, goals, equiv, rtl, crossings, structure, slack",13.3,,8.5,,,
