@@ -72,7 +72,9 @@ synth-eco2: $(ECO2_NETLIST)
 # which eco/eco2_edits.tcl joins for it: the changed cones and new registers
 # go in, what fed the old D pins alone is swept, the new cells are legalized
 # with every other cell locked, and the changed nets are routed
-# incrementally. ECO 1's two hold buffers are gone already, so none is named.
+# incrementally. eco/eco2_names.tcl then gives the new registers the escaped
+# names that the rest of the database uses. ECO 1's two hold buffers are gone
+# already, so none is named.
 ECO2_SCOPES := u_mbist_ctrl u_tap
 ECO2_WORK := $(ECO2_BUILD)/orfs
 ECO2_RESULTS := $(ECO2_WORK)/results/asap7/$(POOL)/base
@@ -80,7 +82,7 @@ ECO2_REPORTS := $(ECO2_WORK)/reports/asap7/$(POOL)/base
 ECO2_CONES := $(ECO2_BUILD)/cones
 ECO2_RUN_ORFS = $(subst $(abspath $(POOL_WORK)),$(abspath $(ECO2_WORK)),$(POOL_ECO_RUN)) \
   SDC_FILE=$(abspath $(ECO2_FUNC_SDC))
-ECO2_EDIT_INPUTS := $(ECO1_NETLIST) $(ECO2_NETLIST) eco/cones.py eco/eco2_cones.py eco/eco1.tcl eco/eco2_edits.tcl \
+ECO2_EDIT_INPUTS := $(ECO1_NETLIST) $(ECO2_NETLIST) eco/cones.py eco/eco2_cones.py eco/eco1.tcl eco/eco2_edits.tcl eco/eco2_names.tcl \
   $(POOL_FLOW)/eco_edits.tcl $(POOL_FLOW)/eco_route.tcl $(ECO2_FUNC_SDC) $(POOL_FUNC_SDC)
 
 $(ECO2_STAMPS)/edit: FORCE | $(call on_build,$(ECO1_FINAL)/$(POOL).def $(ECO2_NETLIST))
@@ -100,7 +102,9 @@ $(ECO2_RESULTS)/5_route.odb: $(ECO2_STAMPS)/edit
 	  ECO2_JOINED=$(abspath $(ECO2_CONES)/edits.tcl) ECO1_REPORT=$(abspath $(ECO2_CONES)/edits.rpt) \
 	  ECO1_REMOVE_BUFFERS='' ECO_OUTPUT=5_route.odb \
 	  > $(ECO2_REPORTS)/5_4_eco2.log 2>&1 || { tail -20 $(ECO2_REPORTS)/5_4_eco2.log; exit 1; }
-	@grep '^eco' $(ECO2_REPORTS)/5_4_eco2.log $(ECO2_CONES)/edits.rpt | tail -4
+	$(ECO2_RUN_ORFS) run RUN_SCRIPT=$(abspath eco/eco2_names.tcl) ECO_OUTPUT=5_route.odb \
+	  > $(ECO2_REPORTS)/5_4_eco2_names.log 2>&1 || { tail -20 $(ECO2_REPORTS)/5_4_eco2_names.log; exit 1; }
+	@grep '^eco' $(ECO2_REPORTS)/5_4_eco2.log $(ECO2_REPORTS)/5_4_eco2_names.log $(ECO2_CONES)/edits.rpt | tail -5
 
 .PHONY: eco2-edit
 eco2-edit: $(ECO2_RESULTS)/5_route.odb
