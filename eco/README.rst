@@ -129,6 +129,8 @@ File                        Contents
 ``eco2_edits.tcl``          Joins the edits of both scopes for ``eco1.tcl``,
                             and names registers by instance where a tie cell
                             shares their name
+``eco2_names.tcl``          Gives the new TAP registers the escaped names
+                            that the rest of the database uses
 ==========================  =====================================================
 
 ``eco2.mk`` holds the stages: ``eco2-sources`` (the copy of ``rtl/`` and
@@ -163,6 +165,14 @@ pins of the register's instance. It also clocks each new TAP register from
 the clock net of its own bit's synchronizer flop, which launches into it,
 so that the new hold paths start and end on one clock leaf. ``cones.py``
 would have taken ``u_tap.state[3]``, one of the names that a tie cell shares.
+
+``eco1.tcl`` creates each new register under its bare name
+(``u_tap.status_last[0]$_DFF_P_``), while the database keeps synthesis names
+with escaped brackets (``u_tap.u_status_sync.q\[8\]$_DFF_P_``). A SPEF reader
+takes bare brackets as a bus bit, so sign-off's extraction found the 40 nets
+of the 20 new TAP registers, and the three ``tck`` clock leaves that they
+joined, partly unconnected. ``eco2_names.tcl`` escapes the brackets after the
+edit, which changes no cell, place or wire.
 
 The output nets of the new registers take their names from ``eco1.tcl``
 and so begin with ``eco1_`` (``eco1_u_tap_status_seen_0__QN``, say).

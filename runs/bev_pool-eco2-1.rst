@@ -183,13 +183,15 @@ What is not checked
 
 The locked bench passes on release 1.2's RTL and on ECO 2's, so none of its
 runs tells either fault from its mend, and it never takes the branch that
-sets ``refused_in_check``. The mends rest on the equivalence of the layout
-with the mended RTL, and a test of each is still to write outside the
-locked bench. ``refused_in_check`` is a plain flop off the scan chains.
+sets ``refused_in_check``. The tests of both mends stand outside it, in
+``tests/mbist_status/`` (``make mbist-status``, which fails on release
+1.2's sources). ``refused_in_check`` is a plain flop off the scan chains.
 
 Of the sign-off groups, gatesim, size, macros, grid, routing, antenna,
 power, ir, drc, lvs, corners, parasitics, clocks, electrical, sdc,
-constrained, exceptions, rebuilt, levels, faults and record have not run on
-ECO 2, nor has its shift configuration. The crossings reason of the speed
+constrained, exceptions, rebuilt, levels, faults and record did not run on
+this build, nor did the shift configuration. The release run's parasitics
+group then failed on this layout, because the new TAP registers had bare
+bus names, and ``eco/eco2_names.tcl`` mends that (``runs/release-1.3.rst``). The crossings reason of the speed
 grade's top was checked only by ``signoff validate``, since its top has no
 final netlist on this build.
