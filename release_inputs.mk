@@ -1,11 +1,13 @@
-# Release 1.2's input lists
-# Release 1.2's layouts are held by the content hashes of every file that
-# their build reads, with the versions of the tools that it runs, and CI
-# compares them in place of the build.
+# Release 1.3's input lists
+# Release 1.3's layouts (release 1.0's levels, ECO 1 and ECO 2) are held by
+# the content hashes of every file that their build reads, with the versions
+# of the tools that it runs, and CI compares them in place of the build.
+# Release 1.2's lists, traced from its own build, stay beside them as its
+# record, and 1.3's hold every file that they list.
 
-RELEASE_INPUTS_TARGETS := views-partition final-pool final-eco1
-RELEASE_INPUTS_LIST := checks/release-1.2-inputs.txt
-RELEASE_TOOLS_LIST := tools/release-1.2-tools.txt
+RELEASE_INPUTS_TARGETS := views-partition final-pool final-eco1 final-eco2
+RELEASE_INPUTS_LIST := checks/release-1.3-inputs.txt
+RELEASE_TOOLS_LIST := tools/release-1.3-tools.txt
 RELEASE_INPUTS_LISTS := $(RELEASE_INPUTS_LIST) $(RELEASE_TOOLS_LIST)
 RELEASE_INPUTS_VERSIONS := tools/tool_versions.sh
 RELEASE_INPUTS_OUT := build/release_inputs
@@ -14,13 +16,13 @@ RELEASE_INPUTS_TRACE := $(RELEASE_INPUTS_OUT)/trace.log
 .PHONY: release-inputs release-inputs-trace release-inputs-lists release-inputs-check release-inputs-fault
 
 # Traced build
-# This is release 1.2's whole layout build at the flow's own thread counts,
+# This is release 1.3's whole layout build at the flow's own thread counts,
 # so it must start from an empty build/ (a folder of its own, or a link to
 # one). A stage whose stamp is current would run no tool, and the files that
 # it reads would not be seen. -y gives each opened file's real path and each
 # process's current folder.
 release-inputs-trace:
-	@test -z "$(GRADE)" || { echo "release-inputs: release 1.2 is traced without GRADE"; exit 1; }
+	@test -z "$(GRADE)" || { echo "release-inputs: release 1.3 is traced without GRADE"; exit 1; }
 	@if [ -n "$$(ls -A build/ 2>/dev/null)" ]; then echo "release-inputs: build/ must be empty"; exit 1; fi
 	@mkdir -p $(RELEASE_INPUTS_OUT)
 	@start=$$(date +%s); \
