@@ -67,3 +67,21 @@ bev_pool_eco1,setup_slack_ns,0.01334
 bev_pool_eco1,synth_cells,34575
 bev_pool_eco1,timed_endpoints,77332
 bev_pool_eco1,wire_length_um,1.64419e+06
+bev_pool_eco2,bench_column_cycles,4096
+bev_pool_eco2,bench_lanes,48
+bev_pool_eco2,bench_shift_toggle_from_ns,23523
+bev_pool_eco2,bench_shift_toggle_to_ns,28518
+bev_pool_eco2,cell_area_um2,12243.1
+bev_pool_eco2,core_area_um2,312918
+bev_pool_eco2,die_area_um2,318067
+bev_pool_eco2,excepted_endpoints,279
+bev_pool_eco2,exceptions,27
+bev_pool_eco2,hold_slack_ns,0.008474
+bev_pool_eco2,lane_cycles_per_column,196608
+bev_pool_eco2,max_delays_ns,10.7407
+bev_pool_eco2,period_ns,0.7407
+bev_pool_eco2,power_mw,544.553
+bev_pool_eco2,setup_slack_ns,0.013314
+bev_pool_eco2,synth_cells,34801
+bev_pool_eco2,timed_endpoints,77374
+bev_pool_eco2,wire_length_um,1.64478e+06
