@@ -2,6 +2,89 @@
 BEV pooling engine releases
 =======================================
 
+Release 1.3
+===========
+
+Release 1.3 is release 1.2's engine with two faults of the memory BIST
+status mended. A start refused while an earlier start was being checked
+lost its REFUSED when that check passed, and a TAP capture could show a
+status word mixed from before and after the end of a run, so that a failing
+run could read as finished and passed. The BIST control now keeps a start
+refused during a check in REFUSED, and the TAP takes the synchronized
+status word only when two successive ``tck`` samples agree. The mends stand
+in ``eco/eco2-rtl.patch`` and are carried into release 1.2's final top as
+ECO 2, made on its routed database as ECO 1 was on 1.0's
+(``eco/README.rst``). The partition is 1.2's. The interface's sections
+Engine registers and Test access port give the behaviour, and
+``make mbist-status`` tests both mends, failing on 1.2's sources as it
+must.
+
+The release run (release-1.3, ``runs/release-1.3.rst``) signed off the
+build of commit ``d11e51d``, whose release 1.0 levels and ECO 1 were built
+from an empty ``build/`` on the day of the run. A traced build of the same
+commit on a clean clone built the same four final DEFs, byte for byte apart
+from dates, and its input lists now hold release 1.3 in CI
+(``make release-inputs-check``). The later commits change no RTL, bench,
+constraint, layout script or sign-off configuration.
+
+Verdicts of release-1.3
+-----------------------
+
+=================  ======================================================  =========================
+Level              Verdict                                                 Run
+=================  ======================================================  =========================
+``bev_partition``  SIGNOFF PASS, 30 checks passed, 4 not applicable,       partition-release-1.3
+                   mutants 29 of 30 and 19 of 20, figures as in 1.2
+``bev_pool_eco2``  SIGNOFF PASS, 32 checks passed, 2 not applicable        bev_pool_eco2-release-1.3
+                   (antenna, rebuilt), mutants 29 of 30 and 20 of 20
+=================  ======================================================  =========================
+
+==============================  ==========================  ====================================  =========================
+Figure                          Limit                       Measured                              Run
+==============================  ==========================  ====================================  =========================
+Top setup at SS                 no negative slack           +13.3 ps func, +599.7 ps shift        bev_pool_eco2-release-1.3
+Top hold                        no negative slack           +8.5 ps func, +9.0 ps shift, at FF    bev_pool_eco2-release-1.3
+Top static IR drop              at most 1.6%                1.26% VDD, 1.31% VSS at 544.6 mW      bev_pool_eco2-release-1.3
+Top IR drop in shift            at most 1.6%                0.63% VDD, 0.66% VSS at 274.3 mW      release-1.3
+Frozen check and goals          at most 137 added, 75       137 added, 37 removed, 0 moved,       bev_pool_eco2-release-1.3
+                                removed, 0 moved, 0         0 resized, 309 nets rerouted
+                                resized, 414 nets
+Partition setup / hold          no negative slack           +21.8 ps func SS / +7.0 ps FF         partition-release-1.3
+Partition static IR drop        at most 0.8%                0.43% VDD, 0.40% VSS at 88.1 mW       partition-release-1.3
+Partition IR drop in shift      at most 0.8%                0.14% VDD, 0.13% VSS at 44.2 mW       release-1.3
+Flat timing, func               no negative slack           +4.4 ps SS setup, +6.0 ps FF hold     release-1.3
+Flat timing, shift              no negative slack           +599.7 ps SS setup, +6.0 ps FF hold   release-1.3
+Shift edge offsets (derated)    at least 1.2 ns             1,245.2 ps SS                         release-1.3
+Shift arrival spread (derated)  at most 0.2 ns              171.8 / 148.7 / 137.9 ps SS/TT/FF     release-1.3
+Reset check on the netlists     passes, both orders         passes, 3 runs, no listed miss        release-1.3
+BIST on the netlists            passes; fails on a stuck    passes; the stuck-bit run fails       release-1.3
+                                bit
+BIST status tests               pass; fail on 1.2           pass on 1.3 and the speed grade;      release-1.3
+                                                            each item fails on 1.2
+==============================  ==========================  ====================================  =========================
+
+The mutant draw of the top changed by one against 1.2's: ECO 2's mutant 16
+is a status bit on its way into ``status_seen``, which the bench's ``bist``
+run catches, and 1.2's mutant 19 is no longer drawn. The one survivor is
+1.2's mutant 5, whose proof reads only modules that ECO 2 leaves as they
+are (``make mutant-proofs``).
+
+Open items of 1.3
+-----------------
+
+* Coverage of the top is 99.8% of lines and branches: the locked bench
+  never starts BIST while an earlier start is checked, so the mend's branch
+  that sets ``refused_in_check`` is reached only by ``make mbist-status``,
+  which sign-off does not count.
+* The TAP's status now lags the core by up to four ``tck`` cycles, or five
+  where a synchronizer takes a change an edge late, against two in 1.2. The
+  mend relies on the SDC's one-period bound on the paths into the
+  synchronizers, which sign-off's timing checks and no simulation does.
+* ``refused_in_check`` is a plain flop off the scan chains, as ECO 1's two
+  synchronizer flops are, and the new registers' output nets take
+  ``eco1_`` names from ECO 1's script.
+* The open items of 1.2 stand.
+
 Release 1.2
 ===========
 

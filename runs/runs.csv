@@ -128,3 +128,5 @@ bev_pool_1500-ci-1,"placement (d53e833)",-5.4,-5.4,4.9,,not routed,10575.5
 bev_pool_1500-ci-1,"routed to filler cells before the ECO, OpenROAD's extraction",-41.5,,-4.5,,1,
 bev_pool-eco2-1,ECO 2 on release 1.2's final top,14.8,,7.9,,0,12243.1
 bev_pool_eco2-early-1,"sign-off groups frozen, goals, equiv, rtl, crossings, structure, slack",13.3,,8.5,,,
+partition-release-1.3,whole sign-off (release bars),21.8,0.0,7.0,,0,7890.0
+bev_pool_eco2-release-1.3,whole sign-off (release bars),13.3,0.0,8.5,,0,12243.1

@@ -1,7 +1,7 @@
 Static IR drop
 ==============
 
-Written by ``checks/report_excerpts.py`` from the sign-off runs ``build/signoff/bev_partition``, ``build/signoff/bev_partition_shift``, ``build/signoff/bev_pool_eco1``, ``build/signoff/bev_pool_eco1_shift`` of run release-1.2 at commit ``d0fc430``.
+Written by ``checks/report_excerpts.py`` from the sign-off runs ``build/signoff/bev_partition``, ``build/signoff/bev_partition_shift``, ``build/signoff/bev_pool_eco2``, ``build/signoff/bev_pool_eco2_shift`` of run release-1.3 at commit ``b0915b1``.
 
 Worst static drop on each rail, from the solver's node voltages (``ir/NET.voltage.csv``), checked against its log and the sign-off item. A drop is counted from the supply for VDD and from 0 V for VSS, and the percentage is of the supply. The limits are the level's share of the specification's drop at the workload's power.
 
@@ -12,8 +12,8 @@ bev_partition  func   VDD  88.1        3.0        0.43      0.8        PASS    `
 bev_partition  func   VSS  88.1        2.8        0.40      0.8        PASS    ``u_angle_table.u_table.u_macro`` (10.5, 23.0)
 bev_partition  shift  VDD  44.2        1.0        0.14      0.8        PASS    ``load_slew11512`` (119.4, 139.6)
 bev_partition  shift  VSS  44.2        0.9        0.13      0.8        PASS    ``rebuffer5302`` (119.4, 143.1)
-bev_pool       func   VDD  544.5       8.8        1.26      1.6        PASS    ``u_part3`` (136.1, 308.2)
-bev_pool       func   VSS  544.5       9.2        1.31      1.6        PASS    ``u_part5`` (660.5, 307.8)
+bev_pool       func   VDD  544.6       8.8        1.26      1.6        PASS    ``u_part3`` (136.1, 308.2)
+bev_pool       func   VSS  544.6       9.2        1.31      1.6        PASS    ``u_part5`` (660.5, 307.8)
 bev_pool       shift  VDD  274.3       4.4        0.63      1.6        PASS    ``u_part3`` (136.1, 308.2)
 bev_pool       shift  VSS  274.3       4.6        0.66      1.6        PASS    ``u_part5`` (660.5, 307.8)
 =============  =====  ===  ==========  =========  ========  =========  ======  ==============================================
@@ -25,7 +25,7 @@ Level          Mode   Power (mW)  Bench run                    Mode   Corner  Su
 =============  =====  ==========  ===========================  =====  ======  ==========
 bev_partition  func   88.1        ``test=workload``            func   TT      0.7
 bev_partition  shift  44.2        ``test=shift +period_ns=5``  shift  TT      0.7
-bev_pool       func   544.5       ``test=workload``            func   TT      0.7
+bev_pool       func   544.6       ``test=workload``            func   TT      0.7
 bev_pool       shift  274.3       ``test=shift +period_ns=5``  shift  TT      0.7
 =============  =====  ==========  ===========================  =====  ======  ==========
 

@@ -1,15 +1,15 @@
 Memory BIST on the netlists
 ===========================
 
-Written by ``checks/report_excerpts.py`` from the simulation folders ``build/checks/bist_gates_final``, ``build/checks/bist_gates_final_stuck_bit`` of run release-1.2 at commit ``d0fc430``.
+Written by ``checks/report_excerpts.py`` from the simulation folders ``build/checks/bist_gates_final``, ``build/checks/bist_gates_final_stuck_bit`` of run release-1.3 at commit ``b0915b1``.
 
 The testbench starts BIST on all six partitions from APB, polls ``MBIST_STATUS``, reads each partition's ``STATUS`` and the TAP's MBIST register, with ``test_mode`` and ``scan_en`` low. The runs took the netlists ``bev_partition.v`` (final), ``bev_pool.v`` (final) and the project's macro models. A partition passes with ``MBIST_DONE`` set and ``MBIST_FAIL`` clear.
 
 ==========  ====================  ====  ========  ======  ============  ============  ======
 Run         Start state           Exit  Time (s)  Cycles  MBIST_STATUS  TAP register  Result
 ==========  ====================  ====  ========  ======  ============  ============  ======
-four_state  unknown (four-state)  0     3.7       2079    0x00000002    0x0004        PASS
-random_1    random, seed 1        0     270.7     2079    0x00000002    0x0004        PASS
+four_state  unknown (four-state)  0     5.4       2079    0x00000002    0x0004        PASS
+random_1    random, seed 1        0     223.2     2079    0x00000002    0x0004        PASS
 ==========  ====================  ====  ========  ======  ============  ============  ======
 
 Each partition's ``STATUS`` after BIST, by run (four_state, random_1):
