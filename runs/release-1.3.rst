@@ -147,7 +147,9 @@ CI
 CI passed on a clean clone of ``d7f6c8d`` in 1,357 s (22 min 37 s), beside
 the release run and its recording runs, so the time is not an idle one
 (run ci-d7f6c8d). Its routed checks read the speed grade's figures as
-``signoff/pending`` lists them.
+``signoff/pending`` lists them. After the release run, CI passed on an
+idle clean clone of ``807b95e``, the commit that records it, in 1,261 s
+(21 min 1 s, run ci-807b95e).
 
 What was not checked
 --------------------
@@ -164,5 +166,5 @@ What was not checked
 * ``make signoff-release-1.2`` was not run. Release 1.2's top is held by its
   inputs, which 1.3's lists include, and its sign-off settings changed only
   in where the BIST status crossing stands.
-* CI was not timed idle. The speed grade is not signed off, and its routed
-  misses stand in ``signoff/pending``.
+* The speed grade is not signed off, and its routed misses stand in
+  ``signoff/pending``.
