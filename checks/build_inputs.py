@@ -27,6 +27,20 @@ HASH_THREADS = 4
 # from files that are listed.
 SYSTEM_SKIPS = ("/proc", "/sys", "/dev", "/run", "/tmp", "/etc", "/var/cache")
 
+# The host's network trust set-up, left out by path
+# A machine writes it at its start: a start-up hook in each Python's
+# site-packages, and the certifi package's certificate bundle, to which that
+# hook appends the certificate of the machine's network proxy. The hook is
+# what imports certifi and reads the bundle; the build imports neither and
+# opens no network connection. A machine with another proxy, or none, has
+# other contents here, so a list that held them would fail there.
+HOST_TRUST = ("*/_sandboxing_egress_ca.pth", "*/site-packages/certifi/*")
+
+
+def is_host_trust(path):
+    return any(fnmatch.fnmatch(path, pattern) for pattern in HOST_TRUST)
+
+
 # Python's compiled modules are rebuilt from the sources, which are listed.
 def is_python_cache(path):
     return "/__pycache__/" in path or path.endswith(".pyc")
@@ -261,6 +275,8 @@ def generate(options):
             return "in build"
         if any(is_python_cache(path) for path in paths):
             return "Python cache"
+        if any(is_host_trust(path) for path in paths):
+            return "host's network trust set-up"
         inside = [path for path in paths if under(path, root)]
         if inside:
             relative = os.path.relpath(inside[0], root)
@@ -356,6 +372,7 @@ def check(options):
     failures = []
     entries = {}
     tools = {}
+    left_out = 0
     for list_path in options.lists:
         try:
             with open(list_path) as stream:
@@ -370,6 +387,11 @@ def check(options):
             tool = TOOL_LINE.match(line)
             if digest:
                 path = digest.group(2)
+                if path.startswith("/") and is_host_trust(path):
+                    left_out += 1
+                    failures.append(f"listed, but left out by the lists' rules: {path} "
+                                    f"(make the lists again, or prune them)")
+                    continue
                 entries[path if path.startswith("/") else os.path.join(root, path)] = (path, digest.group(1))
             elif tool:
                 tools[tool.group(1)] = (tool.group(2), tool.group(3))
@@ -413,9 +435,36 @@ def check(options):
         print(failure)
     if failures:
         print(f"INPUTS FAIL: {differing} of {len(entries)} files and {version_failures} of {len(tools)} "
-              f"tool versions differ from the lists")
+              f"tool versions differ from the lists" +
+              (f", and {left_out} listed entries are left out by the rules" if left_out else ""))
         return 1
     print(f"INPUTS PASS: {len(entries)} files and {len(tools)} tool versions as listed")
+    return 0
+
+
+# Pruning
+def prune(options):
+    """Drops from each list the entries that the rules above now leave out."""
+    for list_path in options.lists:
+        with open(list_path) as stream:
+            lines = stream.read().splitlines()
+        kept, dropped = [], []
+        for line in lines:
+            digest = HASH_LINE.match(line)
+            if digest and digest.group(2).startswith("/") and is_host_trust(digest.group(2)):
+                dropped.append(digest.group(2))
+            else:
+                kept.append(line)
+        if not any(line.startswith("#") for line in kept[:1]):
+            sys.exit(f"build_inputs: {list_path} has no header line")
+        if dropped:
+            note = (f"# Pruned by `{options.command}` (checks/build_inputs.py): {len(dropped)} entries of "
+                    f"the host's network trust set-up, which the rules leave out, were dropped.")
+            headers = next(index for index, line in enumerate(kept + [""]) if not line.startswith("#"))
+            kept.insert(headers, note)
+            with open(list_path, "w") as stream:
+                stream.write("\n".join(kept) + "\n")
+        print(f"{list_path}: {len(dropped)} entries dropped")
     return 0
 
 
@@ -437,10 +486,16 @@ def main():
     checking.add_argument("--root", default=".", help="repository whose files the relative paths name")
     checking.add_argument("--versions", help="script that prints name, path and version of each tool")
 
+    pruning = commands.add_parser("prune", help="drop the entries that the rules now leave out")
+    pruning.add_argument("lists", nargs="+")
+    pruning.add_argument("--command", default="make release-inputs-prune", help="command named in the header")
+
     options = parser.parse_args()
     if options.mode == "generate":
         generate(options)
         return 0
+    if options.mode == "prune":
+        return prune(options)
     return check(options)
 
 
