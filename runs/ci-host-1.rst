@@ -77,6 +77,19 @@ On the development machine, with the pruned lists:
   changed; ``differs: /opt/orfs/flow/platforms/asap7/lef/asap7_tech_1x_201209.lef``
   and ``INPUTS FAIL: 1 of 792 files`` with the kit LEF edited.
 
+CI on a clean clone of ``ff0d774`` (ci-ff0d774-host)
+----------------------------------------------------
+
+``.ci/run`` ran on an idle clean clone of ``ff0d774``, beside the locked
+limits, with an empty HOME, inside a private mount namespace with the host's
+set-up changed as in the reproduction (the bundle without the proxy's
+certificate, the three hooks empty). It passed in 16 min 8 s:
+``INPUTS PASS: 792 files and 2 tool versions as listed``, both fault runs of
+the input check failing as they must, the sign-off command's lock checks
+passing, and the speed grade's routed figures as listed in
+``signoff/pending`` (setup -41.5 ps with 167 ends, func hold -4.5 ps, shift
+hold -100.6/-72.7/-64.9 ps, 1 router violation; partition +10.6 ps).
+
 Not done, and what still fails
 ------------------------------
 
@@ -89,5 +102,5 @@ Not done, and what still fails
   machine with other versions of any of them fails the check, since the
   released layouts are then not held by the lists, and they have to be
   rebuilt (``make signoff``) and traced again (``make release-inputs``).
-- No machine without a network proxy was at hand; such a machine was
-  stood in for by the mount namespace, not run.
+- No machine without a network proxy, or with another one, was at hand;
+  the mount namespace stood in for one.
